@@ -1,0 +1,286 @@
+Maoming-RRB design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was shown with a failing case, and the plan was
+changed as stated. A second review then covered the data flow after the first
+fixes (rows 1 to 5 of the second table). The changes that go beyond the plan
+were reviewed in turn, each with the case it fixes. The last table holds the
+faults that the specification and the protocol models found afterwards.
+
+Bench runs are named by their plusarg (``+test=chains``). Layout checks are
+named by the pass and report that show them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The host port's ready is registered. The head still shows tag 2 in the
+       cycle after the host took it, so a host that keeps ready high takes tag 2
+       twice. Advancing on the registered ready instead loses the line when the
+       host drops ready. A duplicated reissue on ``sch_cmd`` overwrites a slot
+       that already belongs to another tag.
+     - high
+     - The host head and the ``sch_cmd`` register advance on valid and ready at
+       the same edge, and the ready input drives their enables directly.
+     - ``+test=random_ready``, placed timing of ``host_ready`` and
+       ``sch_cmd_ready`` in the first full pass
+   * - R2
+     - An RDCLK reset alone sets an idle FIFO's write pointer from 5 to 0. The
+       core sees three entries and delivers three old bursts as clean lines
+       under live tags. A core reset alone replays five.
+     - high
+     - Either side's reset resets both sides of every lane FIFO through
+       synchronised reset states, and no beat is written until both are out.
+     - ``+test=resets``, each reset alone at its minimum length, from a random
+       start state and in each cycle of a crossing
+   * - R3
+     - Nothing marks a burst's start. A reset released between two beats pairs
+       beat 1 of one line with beat 0 of the next, and the half lines decode as
+       clean. A burst lost in a reset makes every later line carry the previous
+       read's tag.
+     - high
+     - One framing counter per subchannel, re-armed only on an idle cycle. A
+       framing error poisons the line. Queued commands are answered at an RDCLK
+       reset, and the read readies stay low for a guard longer than the read
+       latency.
+     - ``+test=framing``, ``+test=resets``
+   * - R4
+     - With the host stalled, A fills its slots and the scheduler's credits reach
+       zero. A core reset frees the slots without credit pulses, so A never
+       issues again. Reads still in DRAM return after the reset and pair with new
+       commands.
+     - high
+     - Credits are removed. Each accepted demand read reserves a staging slot and
+       the read ready needs a free one. The guard also follows a core reset, and a
+       burst with no command is dropped and counted.
+     - ``+test=stall_reset``, then the full-rate part of the same run
+   * - R5
+     - A scrub read of X, then a host write to X, then the scrub write puts back
+       the old data. A reissue of a read that was ordered before a write to X
+       returns the newer data.
+     - medium
+     - Every scrub read gets exactly one scrub write or scrub done, and the
+       scheduler holds host writes to the line until then. Every demand read is
+       reported done when final, and a write waits for every earlier read of its
+       line.
+     - message model, ``+test=errors`` with the bench scheduler's checks of
+       completions and done reports
+   * - R6
+     - Head E of X waits for its reissue R'. R' completes E with an empty chain in
+       cycle 3. A demand read D of X two or three cycles behind R' compares
+       against a still-live E, links behind it after E has left, and is never
+       answered. Every later return of X chains behind D.
+     - high
+     - The tracker compares and acts in one cycle (change C3), and a return links
+       only behind an entry that is still live after this cycle's release.
+     - pipeline model, ``+test=chains`` with D two and three cycles behind R' at
+       8 and 4 slices
+   * - R7
+     - The head's line is written to slot S in cycle 4, while the held line in
+       slot T is released in cycle 3 and can be read in cycle 4, so tag 9 reaches
+       the host before tag 2.
+     - medium
+     - The completing return pushes the head's slot. Held returns are released
+       one per cycle from the next cycle on, and a release is pushed at the same
+       edge as, and ahead of, the current return.
+     - pipeline model, ``+test=chains`` same-line order check
+   * - R8
+     - The compare ignores the subchannel. B's clean line at address X waits
+       behind A's uncorrectable line at X for two reissues. Two uncorrectable
+       lines at X in one cycle each see the other's allocation and neither is
+       reissued.
+     - medium
+     - Entries hold the subchannel, and the key is 35 bits.
+     - ``+test=chains``, the same address on both subchannels with one of them
+       uncorrectable
+   * - R9
+     - A facing pair needs 274 register bits in an 8 um channel, and every macro
+       input misses its 50 ps hold by 1 to 10 ps at the fast corner, adding about
+       146 hold buffers. The channel reaches 68 to 90% density.
+     - high
+     - 12 um channels, a halo of at most 0.5 um, and hold buffers budgeted in the
+       channel.
+     - first full pass, placed density around the macros and fast-corner hold
+       after the clock tree
+   * - R10
+     - 29,000 scan flops alone take 10,570 um\ :sup:`2`, which leaves
+       0.061 um\ :sup:`2` for each other cell. At a realistic 0.08 to 0.11
+       um\ :sup:`2` the core at 62% needs 45,200 to 48,000 um\ :sup:`2`.
+     - medium
+     - The estimate is 15,500 um\ :sup:`2` of cells and a 318 x 145 um core,
+       measured after the scan-flop swap. The first synthesis sets the outline.
+     - floorplan check of the starting utilisation
+   * - R11
+     - A 450 um path through ten stages takes about 482 ps in RVT at the slow
+       corner, 368 ps in LVT and 305 ps in SLVT. Each level below a tap adds 37
+       to 48 ps.
+     - medium
+     - SLVT trunk, tree buffers and clock gates, a capped depth below each tap,
+       and a stage budget for the insertion.
+     - first full pass, CK_CORE clock report at the slow corner
+
+The capture point was also corrected. The falling edge of RDCLK sits near the
+middle of the data eye only with the tree's insertion (about 300 ps) added.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - R0 to R4 are queued on A. R0 to R3 come back to back, then an idle cycle,
+       then R4. One lane valid is wrong in R0's first beat, so R0 is poisoned and
+       R1 to R3 make no lines. R4 then pairs with R1's command, and the host gets
+       R4's data under R1's tag with good status. Every later read is three
+       commands off.
+     - high
+     - A burst marked with a framing error pairs with its command, and then the
+       subchannel is aborted (change C5). R1 to R3 are answered with poison and
+       the abort bit, and R4 is dropped.
+     - ``+test=framing``, back-to-back bursts with a framing error
+   * - 2
+     - Device 3 fails and its valid stays low while nine are high. Every burst is
+       a framing error and is poisoned, although the decoder could correct lane
+       3. A valid stuck high never lets the framing re-arm.
+     - high
+     - Beats and idle cycles are taken from a majority of the ten valids, and
+       all lanes are written together (change C4).
+     - ``+test=framing`` with one valid stuck low and one stuck high,
+       ``+test=errors``
+   * - 3
+     - 33 reads of hot line X are issued on A. The first fails and takes an
+       entry, and the next 31 are held behind it. The 33rd is clean, finds no
+       entry, and is delivered at once with poison, ahead of 32 earlier reads of
+       X.
+     - high
+     - The read ready holds a tracker budget, so no return finds the tracker
+       full (change C2). Retries have their own ready and need no entry
+       (change C1).
+     - ``+test=chains``, 33 reads of one line behind an uncorrectable one
+   * - 4
+     - Demand read D of X is in flight and the scheduler's write queue is full of
+       writes to X. A scrub write of Y waits in the ``sch_cmd`` register with
+       ``sch_cmd_ready`` low. D fails and its reissue waits behind the scrub
+       write, so D never finishes and the channel hangs.
+     - high
+     - The interface requires that ``sch_cmd_ready`` never waits for a read to
+       complete, and that the scheduler reserves a write-buffer entry for the
+       scrub write before it issues each scrub read.
+     - message model deadlock check, ``+test=random_ready`` with a bench
+       scheduler whose write buffer fills
+   * - 5
+     - A scrub read of Y is queued on A and the scheduler holds host writes to Y.
+       An RDCLK reset answers every queued command on the host port, so the host
+       gets a scrub it never asked for, and no scrub write or done is sent.
+       Host writes to Y are held forever.
+     - high
+     - At an abort a queued scrub read is ended with a scrub done and never
+       reaches the host (change C6).
+     - ``+test=resets`` with a scrub queued, message model
+
+Changes beyond the plan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 20 30
+
+   * - Row
+     - Change
+     - Fixes
+     - Covered by
+   * - C1
+     - A separate retry ready, ``sch_a_rt_ready`` (and ``_b_``), high while the
+       command queue has room. A retry reuses its head's slot and entry.
+     - second review 3, and a reissue that could otherwise wait behind
+       throttled demand reads
+     - ``+test=chains``, pipeline model
+   * - C2
+     - A tracker budget in the read ready. Entries in use plus the demand reads
+       of both subchannels not yet acted on must leave room for two pushes.
+     - second review 3
+     - ``+test=chains``, ``+test=workload``
+   * - C3
+     - The tracker compares and acts in one cycle (cycle 3), and the plan's
+       bypass is removed. A return one cycle behind sees the tracker as the
+       previous return left it.
+     - R6
+     - pipeline model, ``+test=chains``
+   * - C4
+     - Majority framing. Nine or ten valids make a beat, at most one makes an
+       idle cycle, and any other count is a framing error.
+     - second review 2
+     - ``+test=framing``
+   * - C5
+     - A subchannel abort after a burst marked with a framing error, with the
+       same sweep and guard as an RDCLK reset.
+     - second review 1
+     - ``+test=framing``
+   * - C6
+     - A scrub read answered at an abort gets a scrub done and no host
+       response.
+     - second review 5
+     - ``+test=resets``, message model
+
+Specification and protocol models
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Demand T2 of Y fails and T1 of Y is held behind it. T2's retry is clean,
+       and the walk frees T1 in the cycle in which demand T0 of Y acts. T0 links
+       behind T1, which has just left, so T0 is never answered.
+     - high
+     - A return links only behind an entry that stays live after the walk of
+       the same cycle.
+     - pipeline model, ``+test=chains`` with T0 timed to act as T1 leaves
+   * - M2
+     - T0's reissue waits in the ``sch_cmd`` register during an abort. T0's
+       aborted line is taken, T0 is reported done and reused for a read of Y,
+       and the scheduler then takes the old reissue as one for the new read.
+     - high
+     - The abort ends such a head only after the reissue has been taken. The
+       scheduler drops a retry that it has not pushed once its tag is done.
+     - message model, ``+test=resets`` with ``sch_cmd_ready`` held low
+   * - S1
+     - Head H of X waits for its reissue and demand D of X is queued when A is
+       aborted. Answering D straight from the queue delivers it before H, which
+       is ended only after the queue is empty.
+     - medium
+     - The sweep feeds each queued command through the tracker, so D is held
+       behind H and follows it.
+     - ``+test=resets`` with a head waiting and a later read of its line
+       queued, message model
+   * - S2
+     - The tracker budget is checked per subchannel. With 31 demand reads
+       queued on each subchannel, two hot lines can need 62 entries of 32.
+       Both readies also see room for one more read and push at the same edge.
+     - high
+     - The budget counts the demand reads of both subchannels, and each read
+       ready needs room for two.
+     - ``+test=chains`` with a failing hot line on each subchannel
