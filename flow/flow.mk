@@ -1,0 +1,65 @@
+# Layout flow of rrb through detailed placement, one target per stage
+# Every result goes to $(RRB); the stage scripts run from the top of the checkout.
+
+SYNTH_RTL := $(if $(strip $(RTL_FILES)),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+LAYOUT_SETTINGS := flow/settings.tcl
+PICTURE = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RRB_BUILD=$(RRB) openroad -exit -no_splash -threads 4
+
+# One stage: its log in $(RRB)/logs, its wall time appended to $(RRB)/logs/times.txt
+define run_stage
+	@mkdir -p $(RRB)/logs
+	@echo "$(1)"
+	@/usr/bin/time -f "$(1) %e s" -a -o $(RRB)/logs/times.txt $(2) > $(RRB)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(RRB)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan scan_swap pins macros taps pdn global_place scan_stitch detail_place place picture check_floorplan
+
+synth: $(RRB)/synth/rrb.v
+floorplan: $(RRB)/1_floorplan.odb
+scan_swap: $(RRB)/2_scan_swap.odb
+pins: $(RRB)/3_pins.odb
+macros: $(RRB)/4_macros.odb
+taps: $(RRB)/5_taps.odb
+pdn: $(RRB)/6_pdn.odb
+global_place: $(RRB)/7_global_place.odb
+scan_stitch: $(RRB)/8_scan_stitch.odb
+detail_place: $(RRB)/9_detail_place.odb
+place: detail_place picture check_floorplan
+picture: $(RRB)/rrb_placed.png
+
+$(RRB)/synth/rrb.v: $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl
+	$(call run_stage,0_synth,$(SYNTHESIS))
+
+$(RRB)/1_floorplan.odb: $(RRB)/synth/rrb.v flow/floorplan.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,1_floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+$(RRB)/2_scan_swap.odb: $(RRB)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,2_scan_swap,$(LAYOUT) flow/scan_swap.tcl)
+
+$(RRB)/3_pins.odb: $(RRB)/2_scan_swap.odb flow/pins.tcl $(LAYOUT_SETTINGS) flow/pin_order.txt
+	$(call run_stage,3_pins,$(LAYOUT) flow/pins.tcl)
+
+$(RRB)/4_macros.odb: $(RRB)/3_pins.odb flow/macros.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,4_macros,$(LAYOUT) flow/macros.tcl)
+
+$(RRB)/5_taps.odb: $(RRB)/4_macros.odb flow/taps.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,5_taps,$(LAYOUT) flow/taps.tcl)
+
+$(RRB)/6_pdn.odb: $(RRB)/5_taps.odb flow/pdn.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,6_pdn,$(LAYOUT) flow/pdn.tcl)
+
+$(RRB)/7_global_place.odb: $(RRB)/6_pdn.odb flow/place.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,7_global_place,$(LAYOUT) flow/place.tcl)
+
+$(RRB)/8_scan_stitch.odb: $(RRB)/7_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,8_scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
+
+$(RRB)/9_detail_place.odb: $(RRB)/8_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,9_detail_place,$(LAYOUT) flow/detail_place.tcl)
+
+$(RRB)/rrb_placed.png: $(RRB)/9_detail_place.odb flow/picture.tcl
+	$(call run_stage,10_picture,$(PICTURE) flow/picture.tcl)
+
+check_floorplan: $(RRB)/9_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(RRB) --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt

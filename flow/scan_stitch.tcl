@@ -1,0 +1,241 @@
+# Scan chains by location after global placement, each inside one functional clock domain
+source flow/settings.tcl
+read_libraries
+read_db $build_dir/7_global_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return ""
+}
+
+proc is_passing {master_name} {
+    regexp {^(BUF|INV|CKINV|HB)} $master_name
+}
+
+# Clock domain of a clock pin: back through buffers, inverters and clock gates to a clock mux or a port
+proc clock_domain {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[string match "*dbBTerm*" $driver]} {
+            return [list [$driver getName] $inverted]
+        }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {u_(\w+)_mux[./]} [$inst getName] -> clock]} {
+            return [list [string toupper $clock] $inverted]
+        }
+        if {[string match ICG* $name]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_passing $name]} {
+            if {[string match *INV* $name]} { set inverted [expr {!$inverted}] }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan flops
+set flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDF([HL])x} $master -> edge]} continue
+    set found [clock_domain [$inst findITerm CLK]]
+    if {$found eq ""} { error "no clock domain for [$inst getName]" }
+    lassign $found domain inverted
+    set falling [expr {($edge eq "L") != $inverted}]
+    lassign [$inst getLocation] x y
+    dict set flops [$inst getName] [dict create inst $inst domain $domain falling $falling x $x y $y]
+}
+
+# Synchroniser first stages
+# A flop whose data comes, within three logic cells, from a flop of another domain or from an asynchronous
+# port is a first stage, and no chain may end on it. Buffers and inverters do not count, since the trees
+# that placement builds on the resets are deep.
+proc first_stage {flop flops async_inputs} {
+    set inst [dict get $flop inst]
+    set domain [dict get $flop domain]
+    set pending [list [list [[$inst findITerm D] getNet] 0]]
+    set seen {}
+    while {[llength $pending] && [dict size $seen] < 4000} {
+        set pending [lassign $pending entry]
+        lassign $entry net level
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        if {[string match "*dbBTerm*" $driver]} {
+            if {[$driver getName] in $async_inputs} { return 1 }
+            continue
+        }
+        set source [$driver getInst]
+        set source_name [$source getName]
+        if {[dict exists $flops $source_name]} {
+            if {[dict get $flops $source_name domain] ne $domain} { return 1 }
+            continue
+        }
+        set master [$source getMaster]
+        if {[$master isBlock]} continue
+        set next_level [expr {[is_passing [$master getName]] ? $level : $level + 1}]
+        if {$next_level > 3} continue
+        foreach input [$source getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [list [$input getNet] $next_level]
+            }
+        }
+    }
+    return 0
+}
+set first_stages {}
+dict for {name flop} $flops {
+    if {[first_stage $flop $flops $async_inputs]} { dict set first_stages $name 1 }
+}
+
+# Chains per domain
+# Each domain gets one chain, and every further chain goes to the domain whose chains are then the longest.
+set members {}
+dict for {name flop} $flops {
+    dict lappend members [dict get $flop domain] $name
+}
+set shares {}
+foreach domain [dict keys $members] {
+    dict set shares $domain 1
+}
+if {[dict size $shares] > $scan_chains} { error "[dict size $shares] clock domains for $scan_chains chains" }
+for {set given [dict size $shares]} {$given < $scan_chains} {incr given} {
+    set longest ""
+    set longest_length 0
+    foreach domain [lsort [dict keys $members]] {
+        set length [expr {double([llength [dict get $members $domain]]) / [dict get $shares $domain]}]
+        if {$length > $longest_length} {
+            set longest $domain
+            set longest_length $length
+        }
+    }
+    dict incr shares $longest
+}
+
+# Order by location
+# Each chain takes one horizontal band of its domain and runs west along the lower half and back east along
+# the upper half, so both ends lie near the scan ports on the east edge.
+proc band_order {names flops count} {
+    set by_y [lsort -command [list compare_y $flops] $names]
+    set bands {}
+    set size [llength $by_y]
+    for {set band 0} {$band < $count} {incr band} {
+        set first [expr {$band * $size / $count}]
+        set last [expr {($band + 1) * $size / $count - 1}]
+        set part [lrange $by_y $first $last]
+        set middle [expr {[llength $part] / 2}]
+        set lower [lsort -command [list compare_x $flops] [lrange $part 0 $middle-1]]
+        set upper [lsort -command [list compare_x $flops] [lrange $part $middle end]]
+        lappend bands [concat [lreverse $lower] $upper]
+    }
+    return $bands
+}
+proc compare_y {flops a b} {
+    expr {[dict get $flops $a y] - [dict get $flops $b y]}
+}
+proc compare_x {flops a b} {
+    expr {[dict get $flops $a x] - [dict get $flops $b x]}
+}
+
+# Falling-edge flops lead their chains, so that each flop shifts exactly once a cycle.
+set chains {}
+dict for {domain names} $members {
+    set count [dict get $shares $domain]
+    set falling [lmap name $names { expr {[dict get $flops $name falling] ? $name : [continue]} }]
+    set rising [lmap name $names { expr {[dict get $flops $name falling] ? [continue] : $name} }]
+    set falling_bands [band_order $falling $flops $count]
+    set rising_bands [band_order $rising $flops $count]
+    for {set index 0} {$index < $count} {incr index} {
+        set chain [concat [lindex $falling_bands $index] [lindex $rising_bands $index]]
+        set last [llength $chain]
+        while {$last > 0 && [dict exists $first_stages [lindex $chain $last-1]]} { incr last -1 }
+        if {$last == 0} { error "a chain of $domain holds only synchroniser first stages" }
+        if {$last < [llength $chain]} {
+            set ending [lindex $chain $last-1]
+            set chain [concat [lreplace $chain $last-1 $last-1] [list $ending]]
+        }
+        lappend chains [list $domain $chain]
+    }
+}
+
+# Stitching
+set scan_enable [[$block findBTerm scan_en] getNet]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set report [open $build_dir/scan_chains.txt w]
+set index 0
+foreach entry [lsort -index 0 $chains] {
+    lassign $entry domain chain
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach name $chain {
+        set inst [dict get $flops $name inst]
+        [$inst findITerm SE] connect $scan_enable
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "${name}_scan"]
+        }
+        set previous [$output getNet]
+    }
+
+    # Scan output port, freed from the tie-off of synthesis
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set port_net [$port getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set last_inst [dict get $flops [lindex $chain end] inst]
+    $buffer setLocation {*}[$last_inst getLocation]
+    $buffer setPlacementStatus PLACED
+
+    set falling_count [llength [lmap name $chain { expr {[dict get $flops $name falling] ? $name : [continue]} }]]
+    puts $report [format "%2d %-8s %5d flops %4d falling  first %s  last %s" \
+        $index $domain [llength $chain] $falling_count [lindex $chain 0] [lindex $chain end]]
+    incr index
+}
+close $report
+
+# Tie-off cells left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {![llength $outputs]} continue
+        set used 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
+        }
+        if {!$used && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            set removed 1
+        }
+    }
+}
+
+puts "scan stitch: [dict size $flops] flops in $index chains, [dict size $first_stages] synchroniser first stages"
+dict for {domain count} $shares {
+    puts "  $domain: $count chains, [llength [dict get $members $domain]] flops"
+}
+
+save_stage 8_scan_stitch

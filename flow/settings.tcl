@@ -1,0 +1,69 @@
+# Maoming-RRB layout settings, by stage
+
+# Kit and paths
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(RRB_BUILD)
+set flavours {R L}
+set site asap7sc7p5t
+set func_sdc constraints/rrb_func.sdc
+set_thread_count 4
+
+proc read_libraries {} {
+    global platform_dir flavours
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavour $flavours {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram7_128x64.lef
+    foreach flavour $flavours {
+        set lib_dir $platform_dir/lib/NLDM
+        set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+# Floorplan
+set start_utilisation 0.62
+set aspect_ratio 2.2
+# 8 rows, which is also a whole number of sites and of M4 tracks
+set core_margin 2.16
+
+# Scan flops
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+
+# Pins
+set pin_order flow/pin_order.txt
+set pin_depth 0.6
+
+# Macros
+set macro_master fakeram7_128x64
+set macro_channel 12.0
+set macro_row_gap 0.0
+set macro_halo 0.5
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 24
+
+# Placement
+set place_density 0.72
+set dont_use_cells {DFFHQx4_* DFFLQx4_* ASYNC_DFFH* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Scan chains
+set scan_chains 32
+set async_inputs {core_rst_n rdclk_a_rst_n rdclk_b_rst_n ring_rst_n}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
