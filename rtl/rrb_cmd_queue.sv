@@ -1,0 +1,164 @@
+// Read command queue of one subchannel. The scheduler's push is registered at
+// the edge, then written at the tail of a 32-entry ring. A burst pairs with the
+// head at cycle 0, and the head's fields follow the burst through two
+// registers, so that the key register holds them when the burst leaves the
+// decoder. During an abort no burst pairs, and once the bursts paired before it
+// have left the decoder, the head moves one entry a cycle through the same
+// registers as a flush, which the tracker answers.
+module rrb_cmd_queue (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        rd_valid,
+  input  logic [11:0] rd_tag,
+  input  logic [33:0] rd_addr,
+  input  logic [1:0]  rd_kind,
+  input  logic        rd_ready,
+  input  logic        rt_ready,
+
+  input  logic        aborting,
+  input  logic        flush_enable,
+  input  logic        line_pop,
+
+  output logic        key_flush,
+  output logic        key_has_cmd,
+  output logic [1:0]  key_kind,
+  output logic [11:0] key_tag,
+  output logic [33:0] key_addr,
+  output logic [33:0] key_addr_next,
+
+  output logic        demand_in,
+  output logic        queue_room,
+  output logic        queue_idle
+);
+
+  localparam int DEPTH = 32;
+
+  // edge register
+  logic        in_valid;
+  logic [11:0] in_tag;
+  logic [33:0] in_addr;
+  logic [1:0]  in_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= rd_valid && ((rd_kind == 2'd1) ? rt_ready : rd_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_tag <= rd_tag;
+    in_addr <= rd_addr;
+    in_kind <= rd_kind;
+  end
+
+  assign demand_in = in_valid && (in_kind[0] == in_kind[1]);
+
+  // ring storage
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic [5:0] count;
+  logic [47:0] entry [DEPTH];
+  logic head_valid;
+  logic [11:0] head_tag;
+  logic [33:0] head_addr;
+  logic [1:0] head_kind;
+  logic pop;
+  logic flush_load;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    rrb_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (in_valid && (write_pointer == index)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    logic [47:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {in_kind, in_tag, in_addr};
+    end
+
+    assign entry[index] = stored;
+  end
+
+  assign head_valid = (count != 6'd0);
+  assign {head_kind, head_tag, head_addr} = entry[read_pointer];
+
+  assign flush_load = flush_enable && head_valid;
+  assign pop = head_valid && ((line_pop && !aborting) || flush_load);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      count <= count + {5'd0, in_valid} - {5'd0, pop};
+    end
+  end
+
+  // key registers: the paired head or the flushed head, then the key the
+  // tracker compares. A flush takes the same two steps as a burst, so the
+  // key's next value always comes from a register.
+  logic        line_key_clk;
+  logic        line_key_next;
+  logic        flush_next;
+  logic [48:0] line_key;
+  logic        key_clk;
+
+  rrb_clock_gate u_line_key_gate (
+    .clk        (clk),
+    .enable     (line_pop || flush_load),
+    .test_enable(scan_en),
+    .gated_clk  (line_key_clk)
+  );
+
+  always_ff @(posedge line_key_clk) begin
+    line_key <= {(head_valid && !aborting) || flush_load, head_kind, head_tag, head_addr};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_key_next <= 1'b0;
+      flush_next <= 1'b0;
+      key_flush <= 1'b0;
+    end else begin
+      line_key_next <= line_pop;
+      flush_next <= flush_load;
+      key_flush <= flush_next;
+    end
+  end
+
+  rrb_clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (line_key_next || flush_next),
+    .test_enable(scan_en),
+    .gated_clk  (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    {key_has_cmd, key_kind, key_tag, key_addr} <= line_key;
+  end
+
+  // the address the key register holds in the next cycle
+  assign key_addr_next = (line_key_next || flush_next) ? line_key[33:0] : key_addr;
+
+  // Room counts the edge register and a push in this cycle, because the
+  // readies are registered and can only fall one cycle after a push.
+  assign queue_room = ({1'b0, count} + {6'd0, in_valid} + {6'd0, rd_ready || rt_ready}) < 7'd32;
+  assign queue_idle = !head_valid && !in_valid && !flush_next && !key_flush;
+
+endmodule

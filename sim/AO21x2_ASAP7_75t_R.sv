@@ -1,0 +1,11 @@
+// Simulation model of the kit AND-OR cell
+module AO21x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B
+);
+
+  assign Y = (A1 & A2) | B;
+
+endmodule
