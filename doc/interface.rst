@@ -264,9 +264,10 @@ Bit    Host status
 7:6    number of reissues, 0 to 2
 =====  ===================================================================
 
-Subchannels are served round robin when both have lines ready. Lines of one
-subchannel leave in the order in which they become final, with the same-line
-rules below.
+Subchannels are served round robin when both have lines ready. The order
+between lines of different addresses is free. Lines of one address on one
+subchannel leave in the order of their returns, as the same-line rules below
+state.
 
 Retries and same-line order
 ---------------------------
@@ -348,8 +349,9 @@ Bits     Frame field
 A request with hop count zero is for this node. The node takes it, carries it
 into CK_CORE, performs it, and sends the response (the same frame with bit 47
 set and, for a read, the read data) on the first ring cycle with no frame to
-pass. A request with a non-zero hop count leaves with the count less one, a
-cycle after it arrived. A response passes unchanged. A second request for this
+pass. A request with a non-zero hop count leaves with the count less one, two
+RING_CLK cycles after it arrived, because both the input and the output are
+registered. A response passes unchanged. A second request for this
 node while one is in flight is dropped and sets the ring overrun status bit.
 A read of an unused address returns zero.
 
@@ -369,7 +371,7 @@ Address  Register                R/W  Description
 0x07     ``REISSUES``            R    reissues sent (16 bits, saturating)
 0x08     ``POISONED``            R    lines delivered with poison (16 bits)
 0x09     ``CORRECTED``           R    corrected returns (16 bits)
-0x80+n   ``ERROR_COUNT``         R    n = 20 rank + 10 subchannel + device,
+0x20+n   ``ERROR_COUNT``         R    n = 20 rank + 10 subchannel + device,
                                       n from 0 to 159, bits 7:0
 =======  ======================  ===  ==========================================
 
