@@ -43,3 +43,16 @@ model:
 
 test:
 	bash .ci/run
+
+# The floorplan check must reject a macro turned by 90 degrees
+check_floorplan_bad: $(RRB)/9_detail_place.def
+	@mkdir -p $(BUILD)/bad_floorplan
+	@sed -E '0,/u_staging_a\.u_bank0_data0\.u_macro fakeram7_128x64 \+ (PLACED|FIXED) \( ([0-9-]+) ([0-9-]+) \) (N|FN)/s//u_staging_a.u_bank0_data0.u_macro fakeram7_128x64 + \1 ( \2 \3 ) W/' \
+	    $(RRB)/9_detail_place.def > $(BUILD)/bad_floorplan/turned.def
+	@! cmp -s $(RRB)/9_detail_place.def $(BUILD)/bad_floorplan/turned.def || { echo "no macro was turned"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --build $(RRB) --def $(BUILD)/bad_floorplan/turned.def \
+	    --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt > $(BUILD)/bad_floorplan/check.log 2>&1; then \
+	    echo "floorplan check passed a turned macro"; exit 1; \
+	else \
+	    grep "macro orientation" $(BUILD)/bad_floorplan/check.log; \
+	fi

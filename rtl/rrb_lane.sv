@@ -42,6 +42,7 @@ module rrb_lane #(
   logic [2:0] write_pointer;
   logic [2:0] write_gray;
   logic [2:0] write_next;
+  logic [2:0] read_gray;
   logic [2:0] read_gray_synced;
 
   assign write_next = write_pointer + 3'd1;
@@ -99,7 +100,6 @@ module rrb_lane #(
 
   // read pointer
   logic [2:0] read_pointer;
-  logic [2:0] read_gray;
   logic [2:0] read_next;
   logic [2:0] write_gray_synced;
 

@@ -36,7 +36,7 @@ module rrb_ring_node (
 );
 
   localparam logic [31:0] NODE_ID = 32'h5252_4201;
-  localparam logic [7:0] COUNT_BASE = 8'h80;
+  localparam logic [7:0] COUNT_BASE = 8'h20;
 
   // ring input register
   logic in_clk;
