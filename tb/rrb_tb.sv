@@ -12,6 +12,14 @@ module rrb_tb;
   localparam int LATENCY_BOUND = 11;
   localparam real INTERVAL_BOUND = 3.75;
   localparam int FIRST_TAG = 16;
+  localparam int RING_PASS_CYCLES = 2;
+  localparam int CONTENTION_WINDOW = 12;
+
+  // DDR5-6400 read from push to first beat, which is CL 52 at 3.2 GHz
+  // (16.25 ns) plus the PHY read path. Bursts never pass each other, whatever
+  // the jitter.
+  localparam real FULL_RATE_LATENCY_NS = 25.0;
+  localparam real FULL_RATE_JITTER_NS = 0.5;
 
   // ---------------------------------------------------------------------
   // Run settings
@@ -203,6 +211,8 @@ module rrb_tb;
 
   typedef struct {
     int tag;
+    logic [1:0] kind;
+    bit contends;
     real write_ns;
   } crossing_t;
 
@@ -218,6 +228,8 @@ module rrb_tb;
   read_t reads [int];
   bit tag_busy [int];
   bit recently_aborted [int];
+  longint done_cycle [int];
+  bit retry_cancel [2];
   int next_tag = FIRST_TAG;
   request_t requests [2][$];
   request_t offer_request [2];
@@ -255,7 +267,7 @@ module rrb_tb;
   // register model
   bit scrub_enabled = 1;
   int threshold = 16;
-  int error_count [256];
+  int error_count [ERROR_COUNTS];
   bit threshold_expected = 0;
   int corrected_model = 0;
   int scrub_corrected_model = 0;
@@ -281,11 +293,44 @@ module rrb_tb;
   int latency_histogram [64];
   int max_latency = -1;
   int latency_samples = 0;
+  int max_latency_any = -1;
+  int latency_samples_any = 0;
+  longint contention_cycles [$];
+  bit burst_contends [2];
+  longint retry_e0_cycle [2];
   longint first_line_cycle [2];
   longint last_line_cycle [2];
   int lines_counted [2];
+  int lines_at_last_answer [2];
 
   longint cycle = 0;
+
+  // A clean direct line whose line register cycle is E0 and which is first
+  // shown on the host port in cycle P met contention if any of these fell in
+  // cycles E0 - CONTENTION_WINDOW to P: host_valid high with host_ready low, a
+  // burst of either subchannel other than a clean demand return (corrected,
+  // uncorrectable, retry, scrub or unexpected) entering its line register, a
+  // scrub write or scrub done on sch_cmd, or a held or retried line taken by the
+  // host. The window is the clean path from the line register to the host
+  // output at four slices (10 cycles) plus the two spare cycles, so everything
+  // that entered the pipeline ahead of the line is covered.
+  localparam int CONTENTION_HISTORY = 4096;
+
+  function automatic void note_contention(input longint at);
+    contention_cycles.push_back(at);
+    while (contention_cycles.size() > 0 && contention_cycles[0] < cycle - CONTENTION_HISTORY)
+      void'(contention_cycles.pop_front());
+  endfunction
+
+  // a window older than the history kept counts as contended
+  function automatic bit contended(input longint from, input longint to);
+    if (from < cycle - CONTENTION_HISTORY)
+      return 1;
+    foreach (contention_cycles[i])
+      if (contention_cycles[i] >= from && contention_cycles[i] <= to)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic logic [34:0] line_key(input logic sub, input logic [33:0] addr);
     return {sub, addr};
@@ -470,7 +515,7 @@ module rrb_tb;
     scrub_enabled = 1;
     threshold = 16;
     threshold_expected = 0;
-    for (int n = 0; n < 256; n++)
+    for (int n = 0; n < ERROR_COUNTS; n++)
       error_count[n] = 0;
   endfunction
 
@@ -481,6 +526,7 @@ module rrb_tb;
     int tag;
     chain_c chain;
     bursts_sent[sub]++;
+    burst_contends[sub] = 1;
     if (entry.raw || entry.epoch != epoch[sub])
       return;
     in_queue[sub]--;
@@ -494,6 +540,7 @@ module rrb_tb;
     decoded = line_code::decode_line(driven);
     key = line_key(sub[0], entry.addr);
     tag = entry.tag;
+    burst_contends[sub] = (entry.kind != KIND_DEMAND || decoded.outcome != CLEAN);
 
     if (entry.kind == KIND_SCRUB) begin
       if (!scrub_busy[tag] || scrub_epoch[tag] != epoch[sub])
@@ -601,8 +648,10 @@ module rrb_tb;
           next_data = beat_data(phy_driven[s], 1);
           next_valid = phy_current[s].valid1;
           phy_beat1[s] = 0;
-          if (phy_current[s].kind == KIND_DEMAND && !phy_current[s].raw) begin
+          if (!phy_current[s].raw) begin
             crossing.tag = int'(phy_current[s].tag);
+            crossing.kind = phy_current[s].kind;
+            crossing.contends = burst_contends[s];
             crossing.write_ns = $realtime + rdclk_period_ns[s];
             crossings[s].push_back(crossing);
           end
@@ -752,12 +801,21 @@ module rrb_tb;
   endfunction
 
   // Scrub returns take a burst slot like demand lines, so their completions
-  // count as delivered lines in the line interval.
-  function automatic void count_line(input int sub);
+  // count as delivered lines in the line interval. The interval ends at the
+  // last host answer, because scrubs that complete after it wait on their own
+  // read latency and not on the line rate.
+  function automatic void count_line(input int sub, input bit answer);
     if (lines_counted[sub] == 0)
       first_line_cycle[sub] = cycle;
-    last_line_cycle[sub] = cycle;
     lines_counted[sub]++;
+    if (answer) begin
+      last_line_cycle[sub] = cycle;
+      lines_at_last_answer[sub] = lines_counted[sub];
+    end
+  endfunction
+
+  function automatic real line_interval(input int sub);
+    return real'(last_line_cycle[sub] - first_line_cycle[sub]) / real'(lines_at_last_answer[sub] - 1);
   endfunction
 
   function automatic void host_take();
@@ -805,17 +863,19 @@ module rrb_tb;
       if (host_status != record.expected_status)
         fail($sformatf("tag %0h: status %02h, expected %02h", tag, host_status,
                        record.expected_status));
+      // Lines of different addresses may leave in any order. Lines of one
+      // address on one subchannel must leave in the order they became final.
       expected_front = -1;
       for (int i = 0; i < final_order[sub].size(); i++) begin
-        if (reads.exists(final_order[sub][i]) && !reads[final_order[sub][i]].tolerant) begin
+        if (reads.exists(final_order[sub][i]) && !reads[final_order[sub][i]].tolerant
+            && reads[final_order[sub][i]].addr == record.addr) begin
           expected_front = final_order[sub][i];
           break;
         end
       end
       if (expected_front != tag)
-        fail($sformatf("subchannel %0d %s order: tag %0h (line %0h%s) left before tag %0h (line %0h%s), which was final %0.1f ns earlier",
-                       sub, reads[expected_front].addr == record.addr ? "same-line" : "cross-line",
-                       tag, record.addr, record.direct ? ", direct" : ", released",
+        fail($sformatf("subchannel %0d same-line order: tag %0h (line %0h%s) left before tag %0h (line %0h%s), which was final %0.1f ns earlier",
+                       sub, tag, record.addr, record.direct ? ", direct" : ", released",
                        expected_front, reads[expected_front].addr,
                        reads[expected_front].direct ? ", direct" : ", released",
                        record.final_ns - reads[expected_front].final_ns));
@@ -825,17 +885,24 @@ module rrb_tb;
     if (record.latency_check && record.direct && record.final_known && !record.tolerant
         && record.own_outcome == CLEAN && record.e3_cycle > 0) begin
       latency = int'(presented_cycle - 1 - record.e3_cycle);
-      latency_samples++;
-      if (latency >= 0 && latency < 64)
-        latency_histogram[latency]++;
-      if (latency > max_latency)
-        max_latency = latency;
+      latency_samples_any++;
+      if (latency > max_latency_any)
+        max_latency_any = latency;
+      if (!contended(record.e3_cycle - CONTENTION_WINDOW, presented_cycle)) begin
+        latency_samples++;
+        if (latency >= 0 && latency < 64)
+          latency_histogram[latency]++;
+        if (latency > max_latency)
+          max_latency = latency;
+      end
     end
+    if (!record.direct)
+      note_contention(cycle);
 
     if (host_status[POISON])
       poisoned_seen++;
     answers[sub]++;
-    count_line(sub);
+    count_line(sub, 1);
     reads[tag].answered = 1;
     if (int'(record.sub) == sub)
       outstanding_demand[sub]--;
@@ -854,6 +921,14 @@ module rrb_tb;
     if (reads[tag].done)
       fail($sformatf("sch done for tag %0h twice", tag));
     reads[tag].done = 1;
+    done_cycle[tag] = cycle;
+
+    // a reissue not yet pushed as a retry is dropped once its tag is done
+    for (int i = retry_pending[sub].size() - 1; i >= 0; i--)
+      if (retry_pending[sub][i] == tag)
+        retry_pending[sub].delete(i);
+    if (offer_active[sub] && offer_kind[sub] == KIND_RETRY && int'(offer_tag[sub]) == tag)
+      retry_cancel[sub] = 1;
     retire_if_complete(tag);
   endfunction
 
@@ -936,7 +1011,7 @@ module rrb_tb;
         scrub_busy[tag] = 0;
         scrub_last_op[tag] = int'(sch_cmd_op);
         scrub_completions[sub]++;
-        count_line(sub);
+        count_line(sub, 0);
       end
     endcase
   endfunction
@@ -996,6 +1071,9 @@ module rrb_tb;
         entry.framing_event = request.expect_framing;
       end
       KIND_RETRY: begin
+        if (done_cycle.exists(tag) && done_cycle[tag] < cycle
+            && (!reads.exists(tag) || reads[tag].done || reads[tag].addr != offer_addr[sub]))
+          fail($sformatf("bench scheduler pushed a retry of tag %0h after its done", tag));
         entry.burst = line_code::encode_line(content(sub[0], offer_addr[sub]));
         if (reads.exists(tag)) begin
           if (reads[tag].retries_pushed < 2)
@@ -1019,6 +1097,10 @@ module rrb_tb;
 
   function automatic void schedule(input int sub);
     int tag;
+
+    if (retry_cancel[sub] && offer_active[sub] && offer_kind[sub] == KIND_RETRY)
+      offer_active[sub] = 0;
+    retry_cancel[sub] = 0;
 
     // retries go ahead of a waiting demand or scrub read
     if (offer_active[sub] && offer_kind[sub] != KIND_RETRY && retry_pending[sub].size() > 0) begin
@@ -1080,8 +1162,12 @@ module rrb_tb;
     // crossing times to the first register after the synchronisers
     for (int s = 0; s < 2; s++)
       while (crossings[s].size() > 0 && crossings[s][0].write_ns < $realtime) begin
-        if (reads.exists(crossings[s][0].tag))
+        if (crossings[s][0].kind == KIND_DEMAND && reads.exists(crossings[s][0].tag))
           reads[crossings[s][0].tag].e3_cycle = cycle + 2;
+        if (crossings[s][0].kind == KIND_RETRY)
+          retry_e0_cycle[s] = cycle + 2;
+        if (crossings[s][0].contends)
+          note_contention(cycle + 2);
         void'(crossings[s].pop_front());
       end
 
@@ -1107,8 +1193,16 @@ module rrb_tb;
       if (host_hold && (host_valid !== 1'b1 || host_data !== held_data
                         || host_status !== held_status || host_tag !== held_tag))
         fail("host output changed while host_ready was low");
-      if (host_valid === 1'b1 && host_fresh)
+      if (host_valid === 1'b1 && host_fresh) begin
         presented_cycle = cycle;
+        if (sch_cmd_valid === 1'b1 && sch_cmd_op == OP_REISSUE && sch_cmd_tag == host_tag)
+          fail($sformatf("tag %0h shown on the host port while its reissue still waits in sch_cmd",
+                         host_tag));
+      end
+      if (host_valid === 1'b1 && !host_ready)
+        note_contention(cycle);
+      if (sch_cmd_valid === 1'b1 && sch_cmd_op[1])
+        note_contention(cycle);
       if (host_valid === 1'b1 && host_ready)
         host_take();
       host_hold = (host_valid === 1'b1) && !host_ready;
@@ -1200,13 +1294,14 @@ module rrb_tb;
           && ring_out_valid !== 1'b0)
         fail("ring_out_valid high during the ring reset");
 
+      // A frame driven after edge k arrives in cycle k and must leave in
+      // cycle k + 2, which this block samples at edge k + 3.
       if (ring_out_valid === 1'b1) begin
         if (ring_pass.size() > 0 && ring_out_data === ring_pass[0].frame) begin
-          if (pass_latency == 0)
-            pass_latency = int'(ring_cycle - ring_pass[0].sent);
-          else if (int'(ring_cycle - ring_pass[0].sent) != pass_latency)
-            fail($sformatf("ring frame passed in %0d cycles, earlier frames in %0d",
-                           ring_cycle - ring_pass[0].sent, pass_latency));
+          pass_latency = int'(ring_cycle - ring_pass[0].sent) - 1;
+          if (pass_latency != RING_PASS_CYCLES)
+            fail($sformatf("ring frame %012h passed in %0d RING_CLK cycles, expected %0d",
+                           ring_pass[0].frame, pass_latency, RING_PASS_CYCLES));
           void'(ring_pass.pop_front());
         end else if (own_pending && ring_out_data[47] && ring_out_data[46:32] === own_request[46:32]
                      && (own_request[46] == 1'b0 || ring_out_data[31:0] === own_request[31:0])) begin
@@ -1218,7 +1313,7 @@ module rrb_tb;
           fail($sformatf("unexpected ring frame %012h", ring_out_data));
         end
       end
-      if (ring_pass.size() > 0 && ring_cycle - ring_pass[0].sent > 3) begin
+      if (ring_pass.size() > 0 && ring_cycle - ring_pass[0].sent > RING_PASS_CYCLES + 1) begin
         fail($sformatf("ring frame %012h for another node was not passed on", ring_pass[0].frame));
         void'(ring_pass.pop_front());
       end
@@ -1426,8 +1521,8 @@ module rrb_tb;
     request_t request;
     rdclk_period_ns[0] = 1.2375;
     rdclk_period_ns[1] = 1.2375;
-    dram_latency_min_ns = 36.0;
-    dram_latency_max_ns = 44.0;
+    dram_latency_min_ns = FULL_RATE_LATENCY_NS - FULL_RATE_JITTER_NS;
+    dram_latency_max_ns = FULL_RATE_LATENCY_NS + FULL_RATE_JITTER_NS;
     host_ready_percent = 100;
     cmd_ready_percent = 100;
     wait_ready();
@@ -1444,12 +1539,12 @@ module rrb_tb;
       end
     drain("workload");
 
-    $display("FIGURE line_interval_a %0.3f",
-             real'(last_line_cycle[0] - first_line_cycle[0]) / real'(lines_counted[0] - 1));
-    $display("FIGURE line_interval_b %0.3f",
-             real'(last_line_cycle[1] - first_line_cycle[1]) / real'(lines_counted[1] - 1));
+    $display("FIGURE line_interval_a %0.3f", line_interval(0));
+    $display("FIGURE line_interval_b %0.3f", line_interval(1));
     $display("FIGURE clean_latency %0d", max_latency);
-    $display("workload: %0d and %0d lines, %0d scrub completions, %0d latency samples",
+    $display("workload: worst clean latency %0d over all %0d clean lines, contention included",
+             max_latency_any, latency_samples_any);
+    $display("workload: %0d and %0d lines, %0d scrub completions, %0d clean lines without contention",
              answers[0], answers[1], scrub_completions[0] + scrub_completions[1], latency_samples);
     $display("workload: PHY idle for want of a read in %0d and %0d RDCLK cycles",
              phy_starved[0], phy_starved[1]);
@@ -1458,12 +1553,14 @@ module rrb_tb;
              ready_low_short_queue[1], QUEUE_ENTRIES / 2);
     for (int latency = 0; latency < 64; latency++)
       if (latency_histogram[latency] > 0)
-        $display("workload: %0d clean lines at latency %0d", latency_histogram[latency], latency);
+        $display("workload: %0d clean lines without contention at latency %0d",
+                 latency_histogram[latency], latency);
     for (int s = 0; s < 2; s++)
-      if (real'(last_line_cycle[s] - first_line_cycle[s]) / real'(lines_counted[s] - 1) > INTERVAL_BOUND)
+      if (line_interval(s) > INTERVAL_BOUND)
         fail($sformatf("subchannel %0d line interval above %0.2f cycles", s, INTERVAL_BOUND));
     if (max_latency > LATENCY_BOUND || latency_samples == 0)
-      fail($sformatf("clean-line latency %0d cycles, bound %0d", max_latency, LATENCY_BOUND));
+      fail($sformatf("clean-line latency without contention %0d cycles, bound %0d", max_latency,
+                     LATENCY_BOUND));
   endtask
 
   // random traffic over a small set of lines, readies random every cycle
@@ -1521,7 +1618,7 @@ module rrb_tb;
     if (int'(value[15:0]) + scrub_reads_seen != corrected_demands)
       fail($sformatf("%s: %0d scrub reads and %0d dropped scrubs for %0d corrected demand returns",
                      step, scrub_reads_seen, value[15:0], corrected_demands));
-    for (int n = 0; n < 128; n++)
+    for (int n = 0; n < ERROR_COUNTS; n++)
       ring_expect(REG_ERROR_COUNT + 8'(n), 32'hff, error_count[n], $sformatf("ERROR_COUNT %0d", n));
     ring_expect(REG_STATUS, 32'h1, {31'd0, threshold_expected}, "STATUS threshold");
   endtask
@@ -1541,7 +1638,7 @@ module rrb_tb;
     // a single-device error in every lane, spaced so that no scrub is dropped
     foreach (single_vectors[i])
       for (int s = 0; s < 2; s++) begin
-        addr = {3'(i % 6), 31'(32'h100 + 16 * i + s)};
+        addr = {3'(i % 8), 31'(32'h100 + 16 * i + s)};
         request = vector_request(s, addr, single_vectors[i]);
         if (i % 3 == 0)
           scrub_mask[line_key(s[0], addr)] = single_device_mask(i % 10);
@@ -1593,11 +1690,11 @@ module rrb_tb;
     ring_write(REG_STATUS, 32'h1);
     ring_expect(REG_STATUS, 32'h1, 0, "STATUS after clear");
     ring_write(REG_CONTROL, 32'h3);
-    for (int n = 0; n < 256; n++)
+    for (int n = 0; n < ERROR_COUNTS; n++)
       error_count[n] = 0;
     threshold_expected = 0;
-    for (int n = 0; n < 128; n += 7)
-      ring_expect(REG_ERROR_COUNT + 8'(n), 32'hff, 0, "ERROR_COUNT after clear");
+    for (int n = 0; n < ERROR_COUNTS; n++)
+      ring_expect(REG_ERROR_COUNT + 8'(n), 32'hff, 0, $sformatf("ERROR_COUNT %0d after clear", n));
     ring_expect(REG_CONTROL, 32'h1, 1, "CONTROL scrub enable");
 
     // no scrub while scrubbing is off
@@ -1618,10 +1715,12 @@ module rrb_tb;
   task automatic wait_reissue(input int tag, input int limit = 2000);
     int waited;
     waited = 0;
-    while (reads.exists(tag) && reads[tag].retries_pushed == 0 && waited < limit) begin
+    while (!(reads.exists(tag) && reads[tag].retries_pushed > 0) && waited < limit) begin
       @(posedge ck_core);
       waited++;
     end
+    if (waited >= limit)
+      fail($sformatf("no retry of tag %0h was pushed", tag));
   endtask
 
   task automatic run_same_line();
@@ -1630,6 +1729,10 @@ module rrb_tb;
     logic [33:0] x;
     logic [33:0] y;
     int head;
+    int sub;
+    int waited;
+    int walk_hits;
+    walk_hits = 0;
     host_ready_percent = 100;
     cmd_ready_percent = 100;
     dram_latency_min_ns = 50.0;
@@ -1676,8 +1779,36 @@ module rrb_tb;
       drain("demand behind a retry");
     end
 
+    // a demand read acting in the cycle the walk frees the last held line (M1)
+    for (int held = 3; held <= 5; held++)
+      for (int delay = 0; delay < 6; delay++) begin
+        sub = (held + delay) % 2;
+        y = random_address();
+        request = line_request(sub, y);
+        request.burst ^= double_device_mask();
+        head = request.tag;
+        push_request(sub, request);
+        for (int i = 0; i < held; i++)
+          push_request(sub, line_request(sub, y));
+        wait_reissue(head);
+        wait_cycles(delay);
+        follower = line_request(sub, y);
+        requests[sub].push_front(follower);
+        waited = 0;
+        while (!(reads.exists(follower.tag) && reads[follower.tag].e3_cycle > 0) && waited < 2000) begin
+          @(posedge ck_core);
+          waited++;
+        end
+        if (reads.exists(follower.tag) && reads[follower.tag].e3_cycle > 0
+            && reads[follower.tag].e3_cycle - retry_e0_cycle[sub] == held)
+          walk_hits++;
+        drain("demand as the walk frees a held line");
+      end
+    if (walk_hits == 0)
+      fail("no demand read acted in the cycle its line's last held entry was freed");
+
     // the same address on both subchannels, one uncorrectable (R8)
-    max_latency = -1;
+    max_latency_any = -1;
     for (int round = 0; round < 4; round++) begin
       x = random_address();
       request = line_request(round % 2, x);
@@ -1687,8 +1818,8 @@ module rrb_tb;
       push_request(1 - round % 2, request);
       drain("same address on both subchannels");
     end
-    if (max_latency > LATENCY_BOUND)
-      fail($sformatf("clean line held behind the other subchannel: latency %0d", max_latency));
+    if (max_latency_any > LATENCY_BOUND)
+      fail($sformatf("clean line held behind the other subchannel: latency %0d", max_latency_any));
 
     // 33 reads of one hot line, the first uncorrectable
     x = random_address();
@@ -1701,7 +1832,9 @@ module rrb_tb;
     if (poisoned_seen != 0)
       fail($sformatf("%0d lines poisoned in the same-line run", poisoned_seen));
     $display("same line: %0d and %0d answers, %0d reissues, worst clean latency %0d",
-             answers[0], answers[1], reissues_seen, max_latency);
+             answers[0], answers[1], reissues_seen, max_latency_any);
+    $display("same line: %0d of 18 demand reads acted as the walk freed the last held line",
+             walk_hits);
   endtask
 
   task automatic background_traffic(input int count, input int gap);
@@ -1718,6 +1851,10 @@ module rrb_tb;
 
   task automatic run_resets();
     logic [31:0] value;
+    request_t request;
+    logic [33:0] x;
+    int head;
+    int waited;
     host_ready_percent = 100;
     cmd_ready_percent = 100;
     dram_latency_min_ns = 40.0;
@@ -1732,6 +1869,48 @@ module rrb_tb;
       rdclk_reset(s);
       wait_cycles(GUARD_CYCLES + 40);
       drain($sformatf("RDCLK reset %0d", s));
+    end
+
+    // a head's reissue held in sch_cmd across an RDCLK reset, then its tag reused (M2)
+    for (int s = 0; s < 2; s++) begin
+      x = random_address();
+      request = line_request(s, x);
+      request.burst ^= double_device_mask();
+      head = int'(request.tag);
+      cmd_ready_percent = 0;
+      push_request(s, request);
+      push_request(s, line_request(s, x));
+      push_request(s, line_request(s, random_address()));
+      waited = 0;
+      while (!(sch_cmd_valid === 1'b1 && sch_cmd_op == OP_REISSUE && int'(sch_cmd_tag) == head)
+             && waited < 3000) begin
+        @(posedge ck_core);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail($sformatf("no reissue of tag %0h reached sch_cmd", head));
+      rdclk_reset(s);
+      wait_cycles(300);
+      if (reads.exists(head) && reads[head].answered)
+        fail($sformatf("tag %0h answered while its reissue waits in sch_cmd", head));
+      cmd_ready_percent = 100;
+      waited = 0;
+      while (reads.exists(head) && waited < 4000) begin
+        @(posedge ck_core);
+        waited++;
+      end
+      if (reads.exists(head))
+        fail($sformatf("tag %0h not answered and done after its reissue was taken", head));
+
+      // the scheduler reuses the tag at once for another line
+      request = line_request(s, random_address());
+      tag_busy.delete(int'(request.tag));
+      request.tag = 12'(head);
+      tag_busy[head] = 1;
+      push_request(s, request);
+      wait_ready();
+      background_traffic(10, 0);
+      drain($sformatf("reissue held across RDCLK reset %0d", s));
     end
 
     // core reset alone in mid-traffic
@@ -1954,8 +2133,8 @@ module rrb_tb;
     // full rate afterwards
     rdclk_period_ns[0] = 1.2375;
     rdclk_period_ns[1] = 1.2375;
-    dram_latency_min_ns = 36.0;
-    dram_latency_max_ns = 44.0;
+    dram_latency_min_ns = FULL_RATE_LATENCY_NS - FULL_RATE_JITTER_NS;
+    dram_latency_max_ns = FULL_RATE_LATENCY_NS + FULL_RATE_JITTER_NS;
     for (int s = 0; s < 2; s++) begin
       lines_counted[s] = 0;
       answers[s] = 0;
@@ -1964,10 +2143,10 @@ module rrb_tb;
     drain("full rate after the core reset");
     for (int s = 0; s < 2; s++) begin
       $display("core stall: subchannel %0d %0d lines at %0.3f cycles each", s, answers[s],
-               real'(last_line_cycle[s] - first_line_cycle[s]) / real'(lines_counted[s] - 1));
+               line_interval(s));
       if (answers[s] != 300)
         fail($sformatf("subchannel %0d answered %0d of 300 reads after the core reset", s, answers[s]));
-      if (real'(last_line_cycle[s] - first_line_cycle[s]) / real'(lines_counted[s] - 1) > INTERVAL_BOUND)
+      if (line_interval(s) > INTERVAL_BOUND)
         fail($sformatf("subchannel %0d below full rate after the core reset", s));
     end
   endtask
@@ -1988,7 +2167,9 @@ module rrb_tb;
     for (int address = 4; address < 10; address++)
       ring_expect(8'(address), 32'hffff, 0, $sformatf("counter %02h", address));
     ring_expect(8'h0a, 32'hffffffff, 0, "unused 0a");
-    ring_expect(8'h7f, 32'hffffffff, 0, "unused 7f");
+    ring_expect(8'h1f, 32'hffffffff, 0, "unused 1f");
+    ring_expect(REG_ERROR_COUNT + 8'(ERROR_COUNTS), 32'hffffffff, 0, "unused c0");
+    ring_expect(8'hff, 32'hffffffff, 0, "unused ff");
     ring_write(REG_ID, 32'h1234);
     ring_expect(REG_ID, 32'hffffffff, ID_VALUE, "ID after a write");
 
@@ -2091,7 +2272,7 @@ module rrb_tb;
     held_cmd_tag = '0;
     held_addr = '0;
     held_cmd_data = '0;
-    for (int n = 0; n < 256; n++)
+    for (int n = 0; n < ERROR_COUNTS; n++)
       error_count[n] = 0;
     for (int n = 0; n < 64; n++)
       latency_histogram[n] = 0;
@@ -2123,6 +2304,7 @@ module rrb_tb;
       first_line_cycle[s] = 0;
       last_line_cycle[s] = 0;
       lines_counted[s] = 0;
+      lines_at_last_answer[s] = 0;
       phy_idle_served[s] = 0;
       phy_driven[s] = '0;
       offer_kind_q[s] = KIND_DEMAND;

@@ -39,7 +39,8 @@ package rrb_tb_pkg;
   localparam logic [7:0] REG_REISSUES = 8'h07;
   localparam logic [7:0] REG_POISONED = 8'h08;
   localparam logic [7:0] REG_CORRECTED = 8'h09;
-  localparam logic [7:0] REG_ERROR_COUNT = 8'h80;
+  localparam logic [7:0] REG_ERROR_COUNT = 8'h20;
+  localparam int ERROR_COUNTS = 160;
   localparam logic [31:0] ID_VALUE = 32'h5252_4201;
 
   typedef struct packed {
