@@ -157,8 +157,10 @@ module rrb #(
   logic [1:0][11:0]        key_tag;
   logic [1:0][33:0]        key_addr;
   logic [1:0][33:0]        key_addr_next;
-  logic [1:0]              demand_in;
-  logic [1:0]              queue_room;
+  logic [1:0][11:0]        key_tag_next;
+  logic [1:0]              push;
+  logic [1:0]              demand_push;
+  logic [1:0][1:0]         queue_room;
   logic [1:0]              queue_idle;
 
   logic [1:0]              aborting;
@@ -167,8 +169,10 @@ module rrb #(
   logic [1:0]              framing_event;
   logic [1:0]              rd_ready;
   logic [1:0]              rt_ready;
-  logic [1:0]              slot_room;
-  logic                    tracker_room;
+  logic [1:0][1:0]         slot_room;
+  logic [2:0]              tracker_room;
+  logic [1:0]              tracker_empty;
+  logic [1:0]              reissue_held;
 
   logic [1:0][7:0]         free_slot;
   logic [1:0]              slot_take;
@@ -182,8 +186,11 @@ module rrb #(
   logic [1:0]              busy;
 
   logic [1:0]              ready_valid;
-  logic [1:0][7:0]         ready_slot;
+  logic [1:0]              ready_fresh;
+  logic [1:0]              scrub_valid;
   logic [1:0]              read_issue;
+  logic [1:0]              read_forward;
+  logic [1:0]              scrub_issue;
   logic [1:0]              read_valid;
   logic [1:0][511:0]       read_data;
   logic [1:0][11:0]        read_tag;
@@ -271,7 +278,9 @@ module rrb #(
     .key_tag      (key_tag[0]),
     .key_addr     (key_addr[0]),
     .key_addr_next(key_addr_next[0]),
-    .demand_in    (demand_in[0]),
+    .key_tag_next (key_tag_next[0]),
+    .push         (push[0]),
+    .demand_push  (demand_push[0]),
     .queue_room   (queue_room[0]),
     .queue_idle   (queue_idle[0])
   );
@@ -295,7 +304,9 @@ module rrb #(
     .key_tag      (key_tag[1]),
     .key_addr     (key_addr[1]),
     .key_addr_next(key_addr_next[1]),
-    .demand_in    (demand_in[1]),
+    .key_tag_next (key_tag_next[1]),
+    .push         (push[1]),
+    .demand_push  (demand_push[1]),
     .queue_room   (queue_room[1]),
     .queue_idle   (queue_idle[1])
   );
@@ -309,37 +320,47 @@ module rrb #(
 
   // abort and guard
   rrb_sub_control u_control_a (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .front_rst    (front_rst[0]),
-    .framing_event(framing_event[0]),
-    .queue_idle   (queue_idle[0]),
-    .queue_room   (queue_room[0]),
-    .slot_room    (slot_room[0]),
-    .tracker_room (tracker_room),
-    .aborting     (aborting[0]),
-    .flush_enable (flush_enable[0]),
-    .sweep        (sweep[0]),
-    .rd_ready     (rd_ready[0]),
-    .rt_ready     (rt_ready[0])
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .scan_en           (scan_en),
+    .front_rst         (front_rst[0]),
+    .framing_event     (framing_event[0]),
+    .queue_idle        (queue_idle[0]),
+    .tracker_empty     (tracker_empty[0]),
+    .reissue_held      (reissue_held[0]),
+    .push              (push[0]),
+    .demand_push       (demand_push[0]),
+    .other_demand_push (demand_push[1]),
+    .queue_room        (queue_room[0]),
+    .slot_room         (slot_room[0]),
+    .tracker_room      (tracker_room),
+    .aborting          (aborting[0]),
+    .flush_enable      (flush_enable[0]),
+    .sweep             (sweep[0]),
+    .rd_ready          (rd_ready[0]),
+    .rt_ready          (rt_ready[0])
   );
 
   rrb_sub_control u_control_b (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .front_rst    (front_rst[1]),
-    .framing_event(framing_event[1]),
-    .queue_idle   (queue_idle[1]),
-    .queue_room   (queue_room[1]),
-    .slot_room    (slot_room[1]),
-    .tracker_room (tracker_room),
-    .aborting     (aborting[1]),
-    .flush_enable (flush_enable[1]),
-    .sweep        (sweep[1]),
-    .rd_ready     (rd_ready[1]),
-    .rt_ready     (rt_ready[1])
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .scan_en           (scan_en),
+    .front_rst         (front_rst[1]),
+    .framing_event     (framing_event[1]),
+    .queue_idle        (queue_idle[1]),
+    .tracker_empty     (tracker_empty[1]),
+    .reissue_held      (reissue_held[1]),
+    .push              (push[1]),
+    .demand_push       (demand_push[1]),
+    .other_demand_push (demand_push[0]),
+    .queue_room        (queue_room[1]),
+    .slot_room         (slot_room[1]),
+    .tracker_room      (tracker_room),
+    .aborting          (aborting[1]),
+    .flush_enable      (flush_enable[1]),
+    .sweep             (sweep[1]),
+    .rd_ready          (rd_ready[1]),
+    .rt_ready          (rt_ready[1])
   );
 
   // retry tracker
@@ -365,10 +386,12 @@ module rrb #(
     .key_tag       (key_tag),
     .key_addr      (key_addr),
     .key_addr_next (key_addr_next),
+    .key_tag_next  (key_tag_next),
     .aborting      (aborting),
     .flush_enable  (flush_enable),
     .sweep         (sweep),
     .framing_event (framing_event),
+    .sub_empty     (tracker_empty),
     .free_slot     (free_slot),
     .slot_take     (slot_take),
     .write_valid   (write_valid),
@@ -379,8 +402,7 @@ module rrb #(
     .push_valid    (push_valid),
     .push_slot     (push_slot),
     .busy          (busy),
-    .demand_in     (demand_in),
-    .rd_ready      (rd_ready),
+    .demand_push   (demand_push),
     .tracker_room  (tracker_room),
     .reissue_valid (reissue_valid),
     .reissue_sub   (reissue_sub),
@@ -402,8 +424,7 @@ module rrb #(
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .demand_in   (demand_in[0]),
-    .rd_ready    (rd_ready[0]),
+    .demand_push (demand_push[0]),
     .slot_room   (slot_room[0]),
     .free_slot   (free_slot[0]),
     .slot_take   (slot_take[0]),
@@ -417,8 +438,11 @@ module rrb #(
     .push_valid  (push_valid[0]),
     .push_slot   (push_slot[0]),
     .ready_valid (ready_valid[0]),
-    .ready_slot  (ready_slot[0]),
+    .ready_fresh (ready_fresh[0]),
+    .scrub_valid (scrub_valid[0]),
     .read_issue  (read_issue[0]),
+    .read_forward(read_forward[0]),
+    .scrub_issue (scrub_issue[0]),
     .read_valid  (read_valid[0]),
     .read_data   (read_data[0]),
     .read_tag    (read_tag[0]),
@@ -431,8 +455,7 @@ module rrb #(
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .demand_in   (demand_in[1]),
-    .rd_ready    (rd_ready[1]),
+    .demand_push (demand_push[1]),
     .slot_room   (slot_room[1]),
     .free_slot   (free_slot[1]),
     .slot_take   (slot_take[1]),
@@ -446,8 +469,11 @@ module rrb #(
     .push_valid  (push_valid[1]),
     .push_slot   (push_slot[1]),
     .ready_valid (ready_valid[1]),
-    .ready_slot  (ready_slot[1]),
+    .ready_fresh (ready_fresh[1]),
+    .scrub_valid (scrub_valid[1]),
     .read_issue  (read_issue[1]),
+    .read_forward(read_forward[1]),
+    .scrub_issue (scrub_issue[1]),
     .read_valid  (read_valid[1]),
     .read_data   (read_data[1]),
     .read_tag    (read_tag[1]),
@@ -469,9 +495,12 @@ module rrb #(
     .rst             (core_rst),
     .scan_en         (scan_en),
     .ready_valid     (ready_valid),
-    .ready_slot      (ready_slot),
+    .ready_fresh     (ready_fresh),
+    .scrub_valid     (scrub_valid),
     .busy            (busy),
     .read_issue      (read_issue),
+    .read_forward    (read_forward),
+    .scrub_issue     (scrub_issue),
     .read_valid      (read_valid),
     .read_data       (read_data),
     .read_tag        (read_tag),
@@ -566,6 +595,7 @@ module rrb #(
     .reissue_tag    (reissue_tag),
     .reissue_addr   (reissue_addr),
     .reissue_take   (reissue_take),
+    .reissue_held   (reissue_held),
     .scrub_cmp_valid(scrub_cmp_valid),
     .scrub_cmp_ready(scrub_cmp_ready),
     .scrub_cmp_write(scrub_cmp_write),

@@ -27,9 +27,11 @@ module rrb_cmd_queue (
   output logic [11:0] key_tag,
   output logic [33:0] key_addr,
   output logic [33:0] key_addr_next,
+  output logic [11:0] key_tag_next,
 
-  output logic        demand_in,
-  output logic        queue_room,
+  output logic        push,
+  output logic        demand_push,
+  output logic [1:0]  queue_room,
   output logic        queue_idle
 );
 
@@ -41,11 +43,14 @@ module rrb_cmd_queue (
   logic [33:0] in_addr;
   logic [1:0]  in_kind;
 
+  assign push = rd_valid && ((rd_kind == 2'd1) ? rt_ready : rd_ready);
+  assign demand_push = push && (rd_kind[0] == rd_kind[1]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= rd_valid && ((rd_kind == 2'd1) ? rt_ready : rd_ready);
+      in_valid <= push;
     end
   end
 
@@ -54,8 +59,6 @@ module rrb_cmd_queue (
     in_addr <= rd_addr;
     in_kind <= rd_kind;
   end
-
-  assign demand_in = in_valid && (in_kind[0] == in_kind[1]);
 
   // ring storage
   logic [4:0] write_pointer;
@@ -153,12 +156,17 @@ module rrb_cmd_queue (
     {key_has_cmd, key_kind, key_tag, key_addr} <= line_key;
   end
 
-  // the address the key register holds in the next cycle
+  // key fields in the next cycle
   assign key_addr_next = (line_key_next || flush_next) ? line_key[33:0] : key_addr;
+  assign key_tag_next = (line_key_next || flush_next) ? line_key[45:34] : key_tag;
 
-  // Room counts the edge register and a push in this cycle, because the
-  // readies are registered and can only fall one cycle after a push.
-  assign queue_room = ({1'b0, count} + {6'd0, in_valid} + {6'd0, rd_ready || rt_ready}) < 7'd32;
+  // Room after this edge, without (bit 0) and with (bit 1) a push at it;
+  // the readies pick one with the push itself.
+  logic [6:0] queue_next;
+
+  assign queue_next = {1'b0, count} + {6'd0, in_valid} - {6'd0, pop};
+  assign queue_room[0] = (queue_next < 7'd32);
+  assign queue_room[1] = (queue_next < 7'd31);
   assign queue_idle = !head_valid && !in_valid && !flush_next && !key_flush;
 
 endmodule

@@ -1,9 +1,9 @@
-// Host port. Each cycle it reads at most one ready slot, taking the two
-// subchannels in turn, and the line returns three cycles later from the read
-// registers. Demand lines go into a four-line output queue whose head is the
-// host output register, and scrub lines go to the error tracker. The issue
-// side counts lines issued and not yet taken from a registered copy of the
-// handshake, so host_ready reaches only the head's enables and pointers.
+// Host port. Each cycle it reads at most one ready slot, demand lines first
+// and the subchannels in turn, and the line returns from the read registers
+// three cycles later, or two when its staging forwards it. Demand lines go
+// into a four-line output queue whose head is the host output register, and
+// scrub lines go to the error tracker. Credits are counted from a registered
+// copy of the handshake, so host_ready reaches only the head's enables.
 module rrb_host_port (
   input  logic             clk,
   input  logic             rst,
@@ -11,9 +11,12 @@ module rrb_host_port (
 
   // staging, index 0 is subchannel A
   input  logic [1:0]        ready_valid,
-  input  logic [1:0][7:0]   ready_slot,
+  input  logic [1:0]        ready_fresh,
+  input  logic [1:0]        scrub_valid,
   input  logic [1:0]        busy,
   output logic [1:0]        read_issue,
+  output logic [1:0]        read_forward,
+  output logic [1:0]        scrub_issue,
   input  logic [1:0]        read_valid,
   input  logic [1:0][511:0] read_data,
   input  logic [1:0][11:0]  read_tag,
@@ -69,8 +72,8 @@ module rrb_host_port (
   logic       scrub_busy;
   logic       scrub_wait;
   logic       scrub_credit;
-  logic [1:0] is_scrub;
   logic [1:0] candidate;
+  logic [1:0] scrub_candidate;
   logic       last_grant;
   logic       issue_demand;
   logic       issue_scrub;
@@ -79,9 +82,11 @@ module rrb_host_port (
   assign credit = (occupancy != 3'd4);
   assign scrub_credit = scrub_free_q && !scrub_busy && !scrub_wait;
 
+  // Every term is a register, so the grant of one subchannel does not wait
+  // on the other's slot number.
   for (genvar sub = 0; sub < 2; sub++) begin : g_candidate
-    assign is_scrub[sub] = (ready_slot[sub][7:2] == 6'b111111);
-    assign candidate[sub] = ready_valid[sub] && !busy[sub] && (is_scrub[sub] ? scrub_credit : credit);
+    assign candidate[sub] = ready_valid[sub] && !busy[sub] && credit;
+    assign scrub_candidate[sub] = scrub_valid[sub] && !busy[sub] && scrub_credit;
   end
 
   always_comb begin
@@ -93,8 +98,33 @@ module rrb_host_port (
     end
   end
 
-  assign issue_scrub = |(read_issue & is_scrub);
-  assign issue_demand = |(read_issue & ~is_scrub);
+  // scrub lines only in a cycle without a demand read
+  always_comb begin
+    scrub_issue = '0;
+    if (candidate == 2'b00) begin
+      if (scrub_candidate[0]) begin
+        scrub_issue[0] = 1'b1;
+      end else begin
+        scrub_issue[1] = scrub_candidate[1];
+      end
+    end
+  end
+
+  assign issue_scrub = |scrub_issue;
+  assign issue_demand = |read_issue;
+
+  // forwarded reads, and macro reads that block the next cycle's forward
+  logic macro_read_q;
+
+  assign read_forward = ready_fresh & {2{!macro_read_q}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_read_q <= 1'b0;
+    end else begin
+      macro_read_q <= issue_scrub || |(read_issue & ~read_forward);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -104,7 +134,7 @@ module rrb_host_port (
       scrub_wait <= 1'b0;
     end else begin
       occupancy <= occupancy + 3'(issue_demand) - 3'(taken_q);
-      if (|read_issue) begin
+      if (issue_demand) begin
         last_grant <= read_issue[1];
       end
       if (issue_scrub) begin

@@ -29,11 +29,13 @@ module rrb_retry_tracker (
   input  logic [1:0][11:0] key_tag,
   input  logic [1:0][33:0] key_addr,
   input  logic [1:0][33:0] key_addr_next,
+  input  logic [1:0][11:0] key_tag_next,
 
   input  logic [1:0]       aborting,
   input  logic [1:0]       flush_enable,
   input  logic [1:0]       sweep,
   output logic [1:0]       framing_event,
+  output logic [1:0]       sub_empty,
 
   // staging
   input  logic [1:0][7:0]  free_slot,
@@ -48,9 +50,8 @@ module rrb_retry_tracker (
   output logic [1:0]       busy,
 
   // budget
-  input  logic [1:0]       demand_in,
-  input  logic [1:0]       rd_ready,
-  output logic             tracker_room,
+  input  logic [1:0]       demand_push,
+  output logic [2:0]       tracker_room,
 
   // reissues
   output logic             reissue_valid,
@@ -193,6 +194,7 @@ module rrb_retry_tracker (
   logic [1:0]               scrub;
   logic [1:0][ENTRIES-1:0]  match;
   logic [1:0][ENTRIES-1:0]  match_head;
+  logic [1:0][ENTRIES-1:0]  match_key_head;
   logic [1:0][ENTRIES-1:0]  match_tail;
   logic [1:0]               hit;
   logic [1:0]               head_hit;
@@ -240,25 +242,33 @@ module rrb_retry_tracker (
     // key compare, one cycle ahead: an entry written in this cycle takes
     // this subchannel's key or the other's, else it keeps its own
     logic                next_equal_new;
+    logic                next_tag_new;
     logic [ENTRIES-1:0]  equal_q;
+    logic [ENTRIES-1:0]  tag_equal_q;
 
     assign next_equal_new = (addr[sub] == key_addr_next[sub]);
+    assign next_tag_new = (tag[sub] == key_tag_next[sub]);
 
     for (genvar index = 0; index < ENTRIES; index++) begin : g_match
       always_ff @(posedge clk) begin
         if (entry_load[0][index]) begin
           equal_q[index] <= (sub == 0) && next_equal_new;
+          tag_equal_q[index] <= next_tag_new;
         end else if (entry_load[1][index]) begin
           equal_q[index] <= (sub == 1) && next_equal_new;
+          tag_equal_q[index] <= next_tag_new;
         end else begin
           equal_q[index] <= (entry_sub[index] == 1'(sub)) && (entry_addr[index] == key_addr_next[sub]);
+          tag_equal_q[index] <= (entry_tag[index] == key_tag_next[sub]);
         end
       end
 
       assign match[sub][index] = entry_valid[index] && equal_q[index];
     end
 
-    assign match_head[sub] = match[sub] & entry_head;
+    // a retry answers only the head of its key that also has its tag
+    assign match_key_head[sub] = match[sub] & entry_head;
+    assign match_head[sub] = match_key_head[sub] & tag_equal_q;
     assign match_tail[sub] = match[sub] & ~entry_has_next;
     assign hit[sub] = |match[sub];
     assign head_hit[sub] = |match_head[sub];
@@ -412,9 +422,11 @@ module rrb_retry_tracker (
   end
 
   // Reissue register: a pending head's index is moved into it, and its
-  // pending bit cleared, while it is empty. The count goes up when the
-  // scheduler port takes it, and an abort of its subchannel drops it, since
-  // the sweep then ends the head.
+  // pending bit cleared, while it is empty. Its fields are copied in the next
+  // cycle, which keeps the 32-way select out of the scheduler port, and only
+  // then is it offered. The count goes up when the scheduler port takes it,
+  // and an abort of its subchannel drops it, since the sweep then ends the
+  // head.
   logic [ENTRIES-1:0] reissue_ready;
   logic               reissue_found;
   logic [4:0]         reissue_index;
@@ -422,7 +434,10 @@ module rrb_retry_tracker (
   logic [ENTRIES-1:0] reissue_loaded;
   logic [ENTRIES-1:0] reissue_taken;
   logic               held_valid;
+  logic               held_ready;
   logic [4:0]         held_index;
+  logic               held_sub;
+  logic               held_drop;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
@@ -443,7 +458,7 @@ module rrb_retry_tracker (
   end
 
   assign reissue_load = reissue_found && !held_valid;
-  assign reissue_valid = held_valid && !aborting[reissue_sub];
+  assign reissue_valid = held_valid && held_ready && !aborting[reissue_sub];
   assign reissue_loaded = reissue_load ? reissue_first : '0;
 
   always_comb begin
@@ -451,13 +466,25 @@ module rrb_retry_tracker (
     reissue_taken[held_index] = reissue_valid && reissue_take;
   end
 
+  // the entry's fields stay fixed while it is valid
+  assign held_sub = entry_sub[held_index];
+  assign held_drop = reissue_take || aborting[held_sub];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
     end else if (reissue_load) begin
       held_valid <= 1'b1;
-    end else if (reissue_take || aborting[reissue_sub]) begin
+    end else if (held_drop) begin
       held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || reissue_load || held_drop) begin
+      held_ready <= 1'b0;
+    end else if (held_valid) begin
+      held_ready <= 1'b1;
     end
   end
 
@@ -467,10 +494,20 @@ module rrb_retry_tracker (
     end
   end
 
-  // the entry's fields stay fixed while it is valid
-  assign reissue_sub = entry_sub[held_index];
-  assign reissue_tag = entry_tag[held_index];
-  assign reissue_addr = entry_addr[held_index];
+  logic held_clk;
+
+  rrb_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (held_valid && !held_ready),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    reissue_sub <= held_sub;
+    reissue_tag <= entry_tag[held_index];
+    reissue_addr <= entry_addr[held_index];
+  end
 
   // entry updates
   logic [ENTRIES-1:0] freed;
@@ -597,26 +634,53 @@ module rrb_retry_tracker (
     end
   end
 
-  // Budget: every accepted demand read holds one unit until it is delivered
-  // without an entry or its entry is freed. Room assumes that both
-  // subchannels push in this cycle.
+  // Budget: every accepted demand read holds one unit from its push until it
+  // is delivered without an entry or its entry is freed. Pushes come from the
+  // ports, so they enter the count a cycle late, through push_pending, and
+  // units freed are counted in their own cycle. Room is whether the count
+  // after this edge is at most 30, given for zero, one and two pushes at it.
+  // At most one unit a subchannel is freed a cycle, so the compares are taken
+  // from the register and the frees only pick among them.
   logic [5:0] used;
-  logic [5:0] used_free;
-  logic [5:0] used_free_q;
+  logic [1:0] push_pending;
+  logic [1:0] unit_free;
+  logic [2:0] room_index;
+  logic [6:0] used_below;
 
-  assign used_free = 6'(deliver[0]) + 6'(deliver[1]) + 6'(complete[0]) + 6'(complete[1]) + 6'(action_go[0]) + 6'(action_go[1]);
+  for (genvar sub = 0; sub < 2; sub++) begin : g_unit
+    assign unit_free[sub] = deliver[sub] || complete[sub] || action_go[sub];
+  end
 
-  // Units come back a cycle late, which only keeps the room low for a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
-      used_free_q <= '0;
+      push_pending <= '0;
     end else begin
-      used_free_q <= used_free;
-      used <= used + 6'(demand_in[0]) + 6'(demand_in[1]) - used_free_q;
+      used <= used + 6'(push_pending[0]) + 6'(push_pending[1]) - 6'(unit_free[0]) - 6'(unit_free[1]);
+      push_pending <= demand_push;
     end
   end
 
-  assign tracker_room = (7'(used) + 7'(demand_in[0]) + 7'(demand_in[1]) + 7'(rd_ready[0]) + 7'(rd_ready[1])) < 7'd32;
+  // used_below[k] is used <= 26 + k
+  for (genvar k = 0; k < 7; k++) begin : g_below
+    assign used_below[k] = (used <= 6'(26 + k));
+  end
+
+  // with p pushes at this edge the count is at most 30 when used <= 28 + room_index - p
+  assign room_index = 3'd2 + 3'(unit_free[0]) + 3'(unit_free[1]) - 3'(push_pending[0]) - 3'(push_pending[1]);
+
+  for (genvar p = 0; p < 3; p++) begin : g_room
+    assign tracker_room[p] = used_below[3'(room_index) + 3'(2 - p)];
+  end
+
+  // subchannels with no entry, for the end of an abort
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sub_empty <= 2'b11;
+    end else begin
+      sub_empty[0] <= !(|(entry_valid & ~entry_sub));
+      sub_empty[1] <= !(|(entry_valid & entry_sub));
+    end
+  end
 
 endmodule

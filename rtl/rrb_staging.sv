@@ -1,18 +1,18 @@
 // Staging buffer of one subchannel: two banks of 128 lines, slot bit 0
-// selecting the bank. Free demand slots (0 to 251) sit in a bitmap, and two of
-// them are always taken out ahead into a small queue, so a return can be given
-// its slot at once. Slots 252 to 255 belong to the scrub ids. Written slots
-// that are final enter the ready queue in order, and the host port reads them
-// from its head. Each bank has one set of input registers beside its macros.
+// selecting the bank, with free demand slots (0 to 251) in a bitmap and two
+// of them always taken out ahead. Final demand slots enter a ready queue in
+// order, while the scrub slots (252 to 255) have a ready mask of their own, so
+// a scrub line never stands in front of a demand line. A line read while the
+// write registers still hold it is forwarded from them, a cycle sooner than
+// the macro could give it.
 module rrb_staging (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
 
   // reservation
-  input  logic         demand_in,
-  input  logic         rd_ready,
-  output logic         slot_room,
+  input  logic         demand_push,
+  output logic [1:0]   slot_room,
   output logic [7:0]   free_slot,
   input  logic         slot_take,
 
@@ -29,8 +29,11 @@ module rrb_staging (
 
   // reads
   output logic         ready_valid,
-  output logic [7:0]   ready_slot,
+  output logic         ready_fresh,
+  output logic         scrub_valid,
   input  logic         read_issue,
+  input  logic         read_forward,
+  input  logic         scrub_issue,
   output logic         read_valid,
   output logic [511:0] read_data,
   output logic [11:0]  read_tag,
@@ -42,31 +45,71 @@ module rrb_staging (
   localparam int DEMAND_SLOTS = 252;
   localparam int SLOTS = 256;
 
-  logic read_demand;
-
-  assign read_demand = read_issue && (ready_slot < 8'(DEMAND_SLOTS));
+  logic [7:0] ready_slot;
+  logic [1:0] scrub_id;
 
   // Reservation: available counts free slots less the demand reads that
-  // hold a reservation. Room assumes a push in this cycle.
+  // hold one. A read frees a slot in its own cycle, and a push is counted a
+  // cycle late, through push_pending, because it comes from the port. Room is
+  // whether one slot is left after this edge, without (bit 0) and with
+  // (bit 1) a push at it; the compares come from registers.
   logic [8:0] available;
-  logic       read_demand_q;
+  logic       push_pending;
+  logic [1:0] step;
+  logic [2:0] available_above;
+  logic       room_without_push;
+  logic       room_with_push;
 
-  // A freed slot is counted a cycle late, which only keeps the room low.
   always_ff @(posedge clk) begin
     if (rst) begin
       available <= 9'(DEMAND_SLOTS);
-      read_demand_q <= 1'b0;
+      push_pending <= 1'b0;
     end else begin
-      read_demand_q <= read_demand;
-      available <= available + 9'(read_demand_q) - 9'(demand_in);
+      available <= available + 9'(read_issue) - 9'(push_pending);
+      push_pending <= demand_push;
     end
   end
 
-  assign slot_room = available > (9'(demand_in) + 9'(rd_ready));
+  // available_above[k] is available > k
+  for (genvar k = 0; k < 3; k++) begin : g_above
+    assign available_above[k] = (available > 9'(k));
+  end
 
-  // free bitmap and its search, in groups of 16, kept one-hot so that the
-  // bit to clear needs no decode; the lowest set bit is x & -x
+  // step is 1 plus the change of available at this edge
+  assign step = 2'd1 + 2'(read_issue) - 2'(push_pending);
+
+  always_comb begin
+    case (step)
+      2'd0: begin
+        room_without_push = available_above[1];
+        room_with_push = available_above[2];
+      end
+      2'd1: begin
+        room_without_push = available_above[0];
+        room_with_push = available_above[1];
+      end
+      default: begin
+        room_without_push = 1'b1;
+        room_with_push = available_above[0];
+      end
+    endcase
+  end
+
+  assign slot_room = {room_with_push, room_without_push};
+
+  // Free bitmap and its search, in groups of 16, kept one-hot so that the
+  // bit to clear needs no decode; the lowest set bit is x & -x. The slot found
+  // is registered first and cleared from the map in the next cycle, which
+  // keeps the search out of the map's own inputs, so the search skips the
+  // slot held in that register.
   logic [SLOTS-1:0] free_map;
+  logic [SLOTS-1:0] search_map;
+  logic [SLOTS-1:0] pick_map;
+  logic             pick_valid;
+  logic             pick_load;
+  logic [15:0]      pick_group;
+  logic [15:0]      pick_bit;
+  logic [7:0]       pick_slot;
   logic [15:0]      group_any;
   logic [15:0]      group_first;
   logic [15:0]      group_bits;
@@ -76,8 +119,14 @@ module rrb_staging (
   logic             search_found;
   logic [7:0]       search_slot;
 
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick_map
+    assign pick_map[slot] = pick_valid && pick_group[slot / 16] && pick_bit[slot % 16];
+  end
+
+  assign search_map = free_map & ~pick_map;
+
   for (genvar group = 0; group < 16; group++) begin : g_group
-    assign group_any[group] = |free_map[16*group +: 16];
+    assign group_any[group] = |search_map[16*group +: 16];
   end
 
   assign group_first = group_any & (~group_any + 1'b1);
@@ -92,7 +141,7 @@ module rrb_staging (
   always_comb begin
     group_bits = '0;
     for (int group = 0; group < 16; group++) begin
-      group_bits = group_bits | (group_first[group] ? free_map[16*group +: 16] : 16'd0);
+      group_bits = group_bits | (group_first[group] ? search_map[16*group +: 16] : 16'd0);
     end
   end
 
@@ -115,8 +164,25 @@ module rrb_staging (
   logic [1:0]      ahead_count;
   logic            ahead_fill;
 
-  assign ahead_fill = search_found && (ahead_count != 2'd2);
+  assign ahead_fill = pick_valid && (ahead_count != 2'd2);
+  assign pick_load = !pick_valid || ahead_fill;
   assign free_slot = ahead_slot[ahead_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else if (pick_load) begin
+      pick_valid <= search_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_group <= group_first;
+      pick_bit <= bit_first;
+      pick_slot <= search_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,7 +202,7 @@ module rrb_staging (
 
   always_ff @(posedge clk) begin
     if (ahead_fill) begin
-      ahead_slot[ahead_write] <= search_slot;
+      ahead_slot[ahead_write] <= pick_slot;
     end
   end
 
@@ -145,9 +211,9 @@ module rrb_staging (
       always_ff @(posedge clk) begin
         if (rst) begin
           free_map[slot] <= 1'b1;
-        end else if (read_demand && (ready_slot == 8'(slot))) begin
+        end else if (read_issue && (ready_slot == 8'(slot))) begin
           free_map[slot] <= 1'b1;
-        end else if (ahead_fill && group_first[slot / 16] && bit_first[slot % 16]) begin
+        end else if (pick_map[slot]) begin
           free_map[slot] <= 1'b0;
         end
       end
@@ -156,7 +222,34 @@ module rrb_staging (
     end
   end
 
-  // ready queue
+  // scrub lines ready, one bit per scrub id
+  logic       push_scrub;
+  logic       push_demand;
+  logic [3:0] scrub_ready;
+  logic [3:0] scrub_first;
+
+  assign push_scrub = push_valid && (push_slot[7:2] == 6'b111111);
+  assign push_demand = push_valid && (push_slot[7:2] != 6'b111111);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_ready <= '0;
+    end else begin
+      for (int id = 0; id < 4; id++) begin
+        if (push_scrub && (push_slot[1:0] == 2'(id))) begin
+          scrub_ready[id] <= 1'b1;
+        end else if (scrub_issue && (scrub_id == 2'(id))) begin
+          scrub_ready[id] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign scrub_first = scrub_ready & (~scrub_ready + 1'b1);
+  assign scrub_valid = |scrub_ready;
+  assign scrub_id = {scrub_first[3] || scrub_first[2], scrub_first[3] || scrub_first[1]};
+
+  // ready queue of demand slots
   logic [7:0] queue_write;
   logic [7:0] queue_read;
   logic [7:0] queue_entry [SLOTS];
@@ -186,7 +279,7 @@ module rrb_staging (
   // only on a real one that did not go straight to the head.
   assign queue_stored = (queue_write != queue_read);
   assign head_take = !ready_valid || read_issue;
-  assign bypass = head_take && !queue_stored && push_valid;
+  assign bypass = head_take && !queue_stored && push_demand;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,14 +287,14 @@ module rrb_staging (
       queue_read <= '0;
       ready_valid <= 1'b0;
     end else begin
-      if (push_valid && !bypass) begin
+      if (push_demand && !bypass) begin
         queue_write <= queue_write + 8'd1;
       end
       if (head_take && queue_stored) begin
         queue_read <= queue_read + 8'd1;
       end
       if (head_take) begin
-        ready_valid <= queue_stored || push_valid;
+        ready_valid <= queue_stored || push_demand;
       end
     end
   end
@@ -212,23 +305,40 @@ module rrb_staging (
     end
   end
 
+  // The head is fresh while the write registers still hold its line: it
+  // came straight from a returning line, and nothing has loaded them since.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_fresh <= 1'b0;
+    end else if (head_take) begin
+      ready_fresh <= bypass && line_valid;
+    end else if (push_early) begin
+      ready_fresh <= 1'b0;
+    end
+  end
+
   // bank input registers, which drive the macro pins; a write and a read of
   // one subchannel never share a cycle, so the write-first choice is spare
   logic [1:0]       bank_ce;
   logic [1:0]       bank_we;
   logic [1:0][6:0]  bank_addr;
   logic [1:0]       bank_read;
+  logic [7:0]       issue_slot;
+  logic             issue_any;
   logic [7:0]       read_slot_q;
   logic [511:0]     write_data;
   logic [11:0]      write_tag_q;
   logic [7:0]       write_status_q;
+
+  assign issue_slot = read_issue ? ready_slot : {6'b111111, scrub_id};
+  assign issue_any = (read_issue && !read_forward) || scrub_issue;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic bank_write;
     logic bank_issue;
 
     assign bank_write = write_valid && (write_slot[0] == 1'(bank));
-    assign bank_issue = read_issue && (ready_slot[0] == 1'(bank)) && !bank_write;
+    assign bank_issue = issue_any && (issue_slot[0] == 1'(bank)) && !bank_write;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -243,12 +353,12 @@ module rrb_staging (
     end
 
     always_ff @(posedge clk) begin
-      bank_addr[bank] <= bank_write ? write_slot[7:1] : ready_slot[7:1];
+      bank_addr[bank] <= bank_write ? write_slot[7:1] : issue_slot[7:1];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_slot_q <= ready_slot;
+    read_slot_q <= issue_slot;
   end
 
   // line data, one gate per lane
@@ -456,10 +566,27 @@ module rrb_staging (
   logic [1:0] held_scrub;
   logic [1:0][1:0] held_id;
   logic [1:0][531:0] held;
+  logic forward_q;
+  logic forward_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_q <= 1'b0;
+    end else begin
+      forward_q <= read_issue && read_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_bank <= ready_slot[0];
+  end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     logic read_clk;
+    logic forward_here;
     logic [531:0] stored;
+
+    assign forward_here = forward_q && (forward_bank == 1'(bank));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -467,27 +594,31 @@ module rrb_staging (
         held_valid[bank] <= 1'b0;
       end else begin
         output_valid[bank] <= bank_read[bank];
-        held_valid[bank] <= output_valid[bank];
+        held_valid[bank] <= output_valid[bank] || forward_here;
       end
     end
 
     always_ff @(posedge clk) begin
       output_scrub[bank] <= (read_slot_q[7:2] == 6'b111111);
       output_id[bank] <= read_slot_q[1:0];
-      held_scrub[bank] <= output_scrub[bank];
+      held_scrub[bank] <= output_scrub[bank] && !forward_here;
       held_id[bank] <= output_id[bank];
     end
 
     // read register beside the bank
     rrb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (output_valid[bank]),
+      .enable     (output_valid[bank] || forward_here),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      stored <= bank_rdata[bank][531:0];
+      if (forward_here) begin
+        stored <= {write_tag_q, write_status_q, write_data};
+      end else begin
+        stored <= bank_rdata[bank][531:0];
+      end
     end
 
     assign held[bank] = stored;
