@@ -14,6 +14,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan_swap pins macros taps pdn global_place scan_stitch detail_place place picture check_floorplan
+.PHONY: cts global_route detail_route route final gds
 
 synth: $(RRB)/synth/rrb.v
 floorplan: $(RRB)/1_floorplan.odb
@@ -27,6 +28,12 @@ scan_stitch: $(RRB)/8_scan_stitch.odb
 detail_place: $(RRB)/9_detail_place.odb
 place: detail_place picture check_floorplan
 picture: $(RRB)/rrb_placed.png
+cts: $(RRB)/10_cts.odb
+global_route: $(RRB)/11_global_route.odb
+detail_route: $(RRB)/12_detail_route.odb
+route: detail_route
+final: $(RRB)/13_final.odb
+gds: $(RRB)/final.gds
 
 $(RRB)/synth/rrb.v: $(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl
 	$(call run_stage,0_synth,$(SYNTHESIS))
@@ -63,3 +70,30 @@ $(RRB)/rrb_placed.png: $(RRB)/9_detail_place.odb flow/picture.tcl
 
 check_floorplan: $(RRB)/9_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(RRB) --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt
+
+$(RRB)/10_cts.odb: $(RRB)/9_detail_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,10_cts,$(LAYOUT) flow/cts.tcl)
+
+$(RRB)/11_global_route.odb: $(RRB)/10_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,11_global_route,$(LAYOUT) flow/route.tcl)
+
+$(RRB)/12_detail_route.odb: $(RRB)/11_global_route.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
+	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
+
+$(RRB)/13_final.odb: $(RRB)/12_detail_route.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,13_final,$(LAYOUT) flow/final.tcl)
+
+# GDS: the routed DEF with the cells' own layouts, streamed by KLayout with the platform's layer map
+$(RRB)/final.gds: $(RRB)/13_final.odb scripts/def_to_gds.py
+	$(call run_stage,14_gds,klayout -zz -r scripts/def_to_gds.py -rd platform=$(PLATFORM_DIR) -rd routed=$(RRB)/final.def -rd stream=$@)
+
+# Clock, lane and SLVT checks on the routed design; each fails on a miss
+CHECK_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) RRB_BUILD=$(RRB) openroad -exit -no_splash -threads 4
+
+.PHONY: clock_report lane_report slvt_share
+clock_report: $(RRB)/13_final.odb
+	REPORT=clocks $(CHECK_SESSION) scripts/clock_report.tcl
+lane_report: $(RRB)/13_final.odb
+	REPORT=lanes $(CHECK_SESSION) scripts/clock_report.tcl
+slvt_share: $(RRB)/13_final.odb
+	$(PYTHON) scripts/slvt_share.py $(RRB)/final.def

@@ -55,21 +55,24 @@ dict for {edge pins} $edges {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     set count [llength $pins]
     set width [expr {double([$layer getWidth]) / $dbu}]
-    set pitch [expr {double([$layer getPitch]) / $dbu}]
-    set offset [expr {double([$layer getOffset]) / $dbu}]
+    # The layer's own tracks in the design, which the router holds pins to on M4 and M5
+    set grid [$block findTrackGrid $layer]
     if {$edge in {south north}} {
         set length $die_width
+        set tracks [lsort -integer -unique [$grid getGridX]]
     } else {
         set length $die_height
+        set tracks [lsort -integer -unique [$grid getGridY]]
     }
     set span [expr {$length - 2 * $core_margin}]
     set last_track -1
     set index 0
     foreach pin $pins {
         set along [expr {$core_margin + ($index + 0.5) * $span / $count}]
-        set track [expr {max(round(($along - $offset) / $pitch), $last_track + 1)}]
+        set track [lsearch -integer -bisect $tracks [expr {round($along * $dbu)}]]
+        set track [expr {max($track, $last_track + 1)}]
         set last_track $track
-        set along [expr {$offset + $track * $pitch}]
+        set along [expr {double([lindex $tracks $track]) / $dbu}]
         switch $edge {
             south { set location [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth] }
             north { set location [list $along [expr {$die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }

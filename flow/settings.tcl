@@ -11,7 +11,8 @@ set_thread_count 4
 proc read_libraries {} {
     global platform_dir flavours
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach flavour $flavours {
+    # The SLVT views join the database here, for the clock tree, but their timing is read only from then on.
+    foreach flavour {R L SL} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $platform_dir/lef/fakeram7_128x64.lef
@@ -25,6 +26,28 @@ proc read_libraries {} {
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     }
     read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+}
+
+# Clock tree and later stages: SLVT cells too, slow and fast corners
+proc read_corner_libraries {} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram7_128x64.lef
+    define_corners slow fast
+    set lib_dir $platform_dir/lib/NLDM
+    foreach {corner process} {slow SS fast FF} {
+        foreach vt {RVT LVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        }
+        read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+    }
 }
 
 proc save_stage {name} {

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/rrb/synth/rrb.v"
-def = "build/rrb/9_detail_place.def"
+def = "build/rrb/final.def"
 gds = "build/rrb/final.gds"
 
 [[mode]]

@@ -1,0 +1,228 @@
+# Clock trees: a placed SLVT trunk from the corner to the centre, the tree builder below it and on the other clocks
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/9_detail_place.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+proc clock_root {mux} {
+    set cell [[ord::get_db_block] findInst $mux.u_cell]
+    if {$cell eq "NULL"} { error "no clock mux $mux" }
+    return $cell
+}
+
+proc sinks_of {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+# One placed clock buffer, legalised later; returns the net it drives
+proc add_clock_buffer {name master_name x y input_net} {
+    global dbu
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "no cell $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round(($x - 0.5 * [$master getWidth] / $dbu) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block ${name}_out]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# CK_CORE root at the northwest corner
+# The mux goes next to ck_core in the top row, so the trunk starts where the clock enters.
+set core_mux [clock_root u_ck_core_mux]
+set core_net [[$core_mux findITerm Y] getNet]
+set port_box [[$block findBTerm ck_core] getBBox]
+$core_mux setLocation [expr {round(($core_x + 1.0) * $dbu)}] [expr {[$port_box yMin] - round(1.5 * $dbu)}]
+$core_mux swapMaster [$db findMaster AO21x2_ASAP7_75t_SL]
+
+# CK_CORE sinks
+# The macros come off the root here and go onto the register tree once it is built.
+set core_gates {}
+set core_macros {}
+set core_sinks {}
+foreach iterm [sinks_of $core_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend core_macros $iterm
+    } else {
+        if {[is_clock_gate $inst]} {
+            lappend core_gates $inst
+            $inst swapMaster [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
+        }
+        lappend core_sinks $iterm
+    }
+    $iterm disconnect
+}
+puts "CK_CORE: [llength $core_sinks] sinks, [llength $core_gates] clock gates, [llength $core_macros] macros"
+
+# Trunk, corner to centre
+set trunk_master BUFx16f_ASAP7_75t_SL
+set centre_x [expr {$core_x + $core_width / 2}]
+set centre_y [expr {$core_y + $core_height / 2}]
+lassign [$core_mux getLocation] mux_x mux_y
+set start_x [expr {double($mux_x) / $dbu}]
+set start_y [expr {double($mux_y) / $dbu}]
+set trunk_stages 2
+set net $core_net
+set trunk_nets {}
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    set share [expr {double($stage) / $trunk_stages}]
+    set x [expr {$start_x + $share * ($centre_x - $start_x)}]
+    set y [expr {$start_y + $share * ($centre_y - $start_y)}]
+    set net [add_clock_buffer ck_core_trunk_$stage $trunk_master $x $y $net]
+    lappend trunk_nets $net
+}
+
+foreach iterm $core_sinks {
+    $iterm connect $net
+}
+
+# Trunk kept as placed
+# The trunk nets take twice the width and spacing of their layers, against coupling and resistance.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach trunk_net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+}
+set_dont_touch [$core_mux getName]
+foreach inst [$block getInsts] {
+    if {[string match ck_core_trunk_* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+global_connect
+detailed_placement
+$core_mux setPlacementStatus FIRM
+foreach inst [$block getInsts] {
+    if {[string match ck_core_trunk_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Tree below the trunk, and the other clocks
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -no_inverters
+
+# Macros onto the register tree
+# Each macro clock pin joins the input net of the nearest ungated leaf buffer, one macro to a leaf. A macro
+# on the leaf net itself came about 40 ps after the registers, from its 25 fF pin and the wire to its edge.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name]} continue
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} continue
+    set drives_flops 0
+    foreach iterm [$out_net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_flops 1
+            break
+        }
+    }
+    if {!$drives_flops} continue
+    set upstream [[$inst findITerm A] getNet]
+    set gated 0
+    for {set depth 0} {$depth < 16 && $upstream ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$upstream getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[is_clock_gate $driver]} { set gated 1; break }
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+    }
+    if {$gated || $upstream eq "NULL" || $depth >= 16} continue
+    lappend leaf_drivers $inst
+}
+set macro_leaves {}
+foreach iterm $core_macros {
+    lassign [pin_centre $iterm] pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach driver $leaf_drivers {
+        if {[dict exists $macro_leaves $driver]} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no register leaf for [[$iterm getInst] getName]" }
+    dict set macro_leaves $best 1
+    $iterm connect [[$best findITerm A] getNet]
+}
+puts "CK_CORE: [llength $core_macros] macros on [llength $leaf_drivers] register leaves"
+
+# Timing with the tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clock {CK_CORE RDCLK_A RDCLK_B}
+report_clock_skew -clock {CK_CORE RDCLK_A RDCLK_B}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair, setup and hold at both corners
+# SLVT stays in the clock network, so the data paths keep within the share of SLVT cells.
+set_dont_use {*_ASAP7_75t_SL}
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+proc late_arrival {pin clock corner} {
+    with_output_to_variable report {report_arrival -scene $corner -digits 1 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} { return "" }
+    return $late
+}
+puts "CK_CORE insertion at the slow corner, by stage (late, ps)"
+puts [format "  %-24s %7s" "clock mux" [late_arrival [$core_mux getName]/Y CK_CORE slow]]
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    puts [format "  %-24s %7s" "trunk $stage" [late_arrival ck_core_trunk_$stage/Y CK_CORE slow]]
+}
+puts [format "  %-24s %7.1f" "registers, mean" [mean_clock_arrival CK_CORE slow]]
+report_clock_latency -clock {CK_CORE RDCLK_A RDCLK_B RING_CLK}
+report_clock_skew -clock {CK_CORE RDCLK_A RDCLK_B RING_CLK}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 10_cts

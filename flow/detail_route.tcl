@@ -1,0 +1,13 @@
+# Detailed routing, M1 to M7
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/11_global_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+save_stage 12_detail_route

@@ -1,0 +1,32 @@
+# Fill, final database, netlist and parasitics
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/12_detail_route.odb
+
+# Fill
+# Plain fill only, because decap cells placed after routing can break spacing to the wires. Each threshold
+# voltage has its own fill, so that the implant stays continuous beside its cells.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# Final views
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage 13_final
+write_def $build_dir/final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build_dir/final.v
+
+# Parasitics and timing at both corners
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

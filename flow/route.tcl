@@ -1,0 +1,42 @@
+# Global routing on M2 to M7, with repair on the routed estimates
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/10_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+file mkdir $build_dir/reports
+
+# Global route
+# The route stops with an error while any overflow is left, so a routed result has none.
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+# Antennas
+# The kit's technology file has no antenna rules, so this only confirms that none apply.
+check_antennas
+
+# Reports
+estimate_parasitics -global_routing
+report_clock_latency -clock {CK_CORE RDCLK_A RDCLK_B RING_CLK}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 11_global_route
