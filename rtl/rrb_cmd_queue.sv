@@ -109,7 +109,7 @@ module rrb_cmd_queue (
       if (pop) begin
         read_pointer <= read_pointer + 5'd1;
       end
-      count <= count + {5'd0, in_valid} - {5'd0, pop};
+      count <= queue_next[5:0];
     end
   end
 
@@ -162,11 +162,17 @@ module rrb_cmd_queue (
 
   // Room after this edge, without (bit 0) and with (bit 1) a push at it;
   // the readies pick one with the push itself.
+  // The pop comes late from the line pipeline, so both sums and compares
+  // are made from registers and the pop only picks among them.
   logic [6:0] queue_next;
+  logic [6:0] queue_kept;
+  logic [6:0] queue_popped;
 
-  assign queue_next = {1'b0, count} + {6'd0, in_valid} - {6'd0, pop};
-  assign queue_room[0] = (queue_next < 7'd32);
-  assign queue_room[1] = (queue_next < 7'd31);
+  assign queue_kept = {1'b0, count} + {6'd0, in_valid};
+  assign queue_popped = queue_kept - 7'd1;
+  assign queue_next = pop ? queue_popped : queue_kept;
+  assign queue_room[0] = pop ? (queue_kept < 7'd33) : (queue_kept < 7'd32);
+  assign queue_room[1] = pop ? (queue_kept < 7'd32) : (queue_kept < 7'd31);
   assign queue_idle = !head_valid && !in_valid && !flush_next && !key_flush;
 
 endmodule

@@ -250,6 +250,7 @@ module rrb_error_tracker (
   // completion buffer, then the check symbols one cycle later
   logic [511:0] buffer_data;
   logic buffer_loaded;
+  logic partial_loaded;
   logic [127:0] check_data;
 
   assign complete = scrub_cmp_valid && scrub_cmp_ready;
@@ -258,12 +259,14 @@ module rrb_error_tracker (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       buffer_loaded <= 1'b0;
+      partial_loaded <= 1'b0;
       scrub_cmp_valid <= 1'b0;
       scrub_buf_free <= 1'b0;
     end else begin
       buffer_loaded <= scrub_line_valid;
-      scrub_cmp_valid <= buffer_loaded || (scrub_cmp_valid && !scrub_cmp_ready);
-      scrub_buf_free <= !(scrub_line_valid || buffer_loaded || (scrub_cmp_valid && !scrub_cmp_ready));
+      partial_loaded <= buffer_loaded;
+      scrub_cmp_valid <= partial_loaded || (scrub_cmp_valid && !scrub_cmp_ready);
+      scrub_buf_free <= !(scrub_line_valid || buffer_loaded || partial_loaded || (scrub_cmp_valid && !scrub_cmp_ready));
     end
     if (scrub_line_valid) begin
       scrub_cmp_id <= scrub_line_id;
@@ -290,25 +293,45 @@ module rrb_error_tracker (
     assign buffer_data[64*lane +: 64] = lane_q;
   end
 
-  // re-encode, c9 = (B + alpha^8 A) / (alpha^8 + alpha^9) and c8 = A + c9
-  logic [127:0] check_next;
+  // re-encode, c9 = (B + alpha^8 A) / (alpha^8 + alpha^9) and c8 = A + c9,
+  // folded into one constant per lane. Each half of the lanes is summed in
+  // its own cycle-long XOR tree and registered, because one tree over all
+  // eight lanes does not fit the core cycle.
+  function automatic logic [7:0] check9_weight(input int lane);
+    return gf_multiply(alpha_power(lane) ^ alpha_power(8), gf_inverse(alpha_power(8) ^ alpha_power(9)));
+  endfunction
+
+  logic [1:0][127:0] partial_next;
+  logic [1:0][127:0] partial;
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      logic [7:0] plain_sum;
-      logic [7:0] weighted_sum;
-      logic [7:0] check9;
-      plain_sum = 8'h00;
-      weighted_sum = 8'h00;
-      for (int lane = 0; lane < 8; lane++) begin
-        plain_sum = plain_sum ^ buffer_data[64*lane + 8*index +: 8];
-        weighted_sum = weighted_sum ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], alpha_power(lane));
+    for (int half = 0; half < 2; half++) begin
+      for (int index = 0; index < 8; index++) begin
+        logic [7:0] check8;
+        logic [7:0] check9;
+        check8 = 8'h00;
+        check9 = 8'h00;
+        for (int lane = 4 * half; lane < 4 * half + 4; lane++) begin
+          check8 = check8 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], check9_weight(lane) ^ 8'h01);
+          check9 = check9 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], check9_weight(lane));
+        end
+        partial_next[half][8*index +: 8] = check8;
+        partial_next[half][64 + 8*index +: 8] = check9;
       end
-      check9 = gf_multiply(weighted_sum ^ gf_multiply(plain_sum, alpha_power(8)),
-                           gf_inverse(alpha_power(8) ^ alpha_power(9)));
-      check_next[8*index +: 8] = plain_sum ^ check9;
-      check_next[64 + 8*index +: 8] = check9;
     end
+  end
+
+  logic partial_clk;
+
+  rrb_clock_gate u_partial_gate (
+    .clk        (core_clk),
+    .enable     (buffer_loaded),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial <= partial_next;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
@@ -317,13 +340,13 @@ module rrb_error_tracker (
 
     rrb_clock_gate u_check_gate (
       .clk        (core_clk),
-      .enable     (buffer_loaded),
+      .enable     (partial_loaded),
       .test_enable(scan_en),
       .gated_clk  (check_clk)
     );
 
     always_ff @(posedge check_clk) begin
-      lane_q <= check_next[64*lane +: 64];
+      lane_q <= partial[0][64*lane +: 64] ^ partial[1][64*lane +: 64];
     end
 
     assign check_data[64*lane +: 64] = lane_q;

@@ -666,11 +666,21 @@ module rrb_retry_tracker (
     assign used_below[k] = (used <= 6'(26 + k));
   end
 
-  // with p pushes at this edge the count is at most 30 when used <= 28 + room_index - p
-  assign room_index = 3'd2 + 3'(unit_free[0]) + 3'(unit_free[1]) - 3'(push_pending[0]) - 3'(push_pending[1]);
+  // With p pushes at this edge the count is at most 30 when used <= 26 + k,
+  // k = 4 - p - pending pushes + units freed. The frees come late from the
+  // tracker's action, so the three candidates are taken from registers and
+  // the number freed only picks among them.
+  assign room_index = 3'd4 - 3'(push_pending[0]) - 3'(push_pending[1]);
 
   for (genvar p = 0; p < 3; p++) begin : g_room
-    assign tracker_room[p] = used_below[3'(room_index) + 3'(2 - p)];
+    logic [2:0] base;
+    logic [2:0] below;
+
+    assign base = room_index - 3'(p);
+    assign below[0] = used_below[base];
+    assign below[1] = used_below[base + 3'd1];
+    assign below[2] = used_below[base + 3'd2];
+    assign tracker_room[p] = (unit_free[0] && unit_free[1]) ? below[2] : ((unit_free[0] || unit_free[1]) ? below[1] : below[0]);
   end
 
   // subchannels with no entry, for the end of an abort
