@@ -56,3 +56,7 @@ check_floorplan_bad: $(RRB)/9_detail_place.def
 	else \
 	    grep "macro orientation" $(BUILD)/bad_floorplan/check.log; \
 	fi
+
+# The README's picture, made from the placed DEF of $(RRB)
+doc/rrb_layout.png: $(RRB)/9_detail_place.odb flow/picture.tcl
+	env PICTURE_WIDTH=800 PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RRB)/logs/readme_picture.log 2>&1

@@ -8,4 +8,6 @@ read_lef $platform_dir/lef/fakeram7_128x64.lef
 read_def $build_dir/9_detail_place.def
 
 # Cells and macros, without the supply and signal wiring
-save_image -width 2000 -display_option {Nets/* false} [file normalize $build_dir/rrb_placed.png]
+set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+set picture_file [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/rrb_placed.png"}]
+save_image -width $picture_width -display_option {Nets/* false} [file normalize $picture_file]
