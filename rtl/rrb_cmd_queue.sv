@@ -64,6 +64,9 @@ module rrb_cmd_queue (
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
   logic [5:0] count;
+  logic [6:0] queue_next;
+  logic [6:0] queue_kept;
+  logic [6:0] queue_popped;
   logic [47:0] entry [DEPTH];
   logic head_valid;
   logic [11:0] head_tag;
@@ -164,10 +167,6 @@ module rrb_cmd_queue (
   // the readies pick one with the push itself.
   // The pop comes late from the line pipeline, so both sums and compares
   // are made from registers and the pop only picks among them.
-  logic [6:0] queue_next;
-  logic [6:0] queue_kept;
-  logic [6:0] queue_popped;
-
   assign queue_kept = {1'b0, count} + {6'd0, in_valid};
   assign queue_popped = queue_kept - 7'd1;
   assign queue_next = pop ? queue_popped : queue_kept;

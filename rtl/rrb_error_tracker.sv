@@ -297,9 +297,9 @@ module rrb_error_tracker (
   // folded into one constant per lane. Each half of the lanes is summed in
   // its own cycle-long XOR tree and registered, because one tree over all
   // eight lanes does not fit the core cycle.
-  function automatic logic [7:0] check9_weight(input int lane);
-    return gf_multiply(alpha_power(lane) ^ alpha_power(8), gf_inverse(alpha_power(8) ^ alpha_power(9)));
-  endfunction
+  // (alpha^lane + alpha^8) / (alpha^8 + alpha^9) for lanes 0 to 7, typed in
+  // because evaluating the inverse in every loop pass exhausts elaboration
+  localparam logic [7:0] CHECK9_WEIGHT [8] = '{8'h7e, 8'hfd, 8'he6, 8'hd0, 8'hbc, 8'h64, 8'hc9, 8'h8e};
 
   logic [1:0][127:0] partial_next;
   logic [1:0][127:0] partial;
@@ -312,8 +312,8 @@ module rrb_error_tracker (
         check8 = 8'h00;
         check9 = 8'h00;
         for (int lane = 4 * half; lane < 4 * half + 4; lane++) begin
-          check8 = check8 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], check9_weight(lane) ^ 8'h01);
-          check9 = check9 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], check9_weight(lane));
+          check8 = check8 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], CHECK9_WEIGHT[lane] ^ 8'h01);
+          check9 = check9 ^ gf_multiply(buffer_data[64*lane + 8*index +: 8], CHECK9_WEIGHT[lane]);
         end
         partial_next[half][8*index +: 8] = check8;
         partial_next[half][64 + 8*index +: 8] = check9;

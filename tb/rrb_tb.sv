@@ -1680,6 +1680,35 @@ module rrb_tb;
     end
     drain("scrub queue overrun");
 
+    // Many heads are held while the host stalls, so clean lines wait in the
+    // slots around each head's slot. B takes tracker entries from the top and
+    // needs nearly the whole budget to reach the low ones, and its last round
+    // shifts the slots by two.
+    for (int round = 0; round < 3; round++) begin
+      cmd_ready_percent = 0;
+      host_ready_percent = 0;
+      if (round == 2)
+        for (int j = 0; j < 2; j++)
+          push_request(1, line_request(1, {3'd6, 31'(32'h50000 + 4 * j)}));
+      for (int i = 0; i < (round == 0 ? 12 : 30); i++)
+        for (int s = 0; s < 2; s++) begin
+          if (s != (round == 0 ? 0 : 1))
+            continue;
+          request = line_request(s, {3'd4, 31'(32'h50000 + 1024 * round + 16 * i + s)});
+          request.burst ^= double_device_mask();
+          if (i % 3 == 2)
+            request.retry_mask[0] = single_device_mask(i % 10);
+          push_request(s, request);
+          for (int j = 0; j < 3; j++)
+            push_request(s, line_request(s, {3'd5, 31'(32'h50000 + 1024 * round + 16 * i + 4 * j + s)}));
+        end
+      wait_cycles(600);
+      cmd_ready_percent = 100;
+      wait_cycles(600);
+      host_ready_percent = 100;
+      drain($sformatf("many heads at once, round %0d", round));
+    end
+
     $display("errors: %0d reissues, %0d poisoned, %0d scrub writes, %0d scrub dones, %0d scrub reads",
              reissues_seen, poisoned_seen, scrub_writes_seen, scrub_dones_seen, scrub_reads_seen);
     check_counters("errors");
@@ -2017,6 +2046,7 @@ module rrb_tb;
     logic [33:0] x;
     int scrub_id;
     int poisoned_before;
+    real period_before;
     host_ready_percent = 100;
     cmd_ready_percent = 100;
     dram_latency_min_ns = 40.0;
@@ -2054,6 +2084,18 @@ module rrb_tb;
       drain($sformatf("framing error on %0d", s));
       background_traffic(20, 0);
       drain($sformatf("traffic after the framing error on %0d", s));
+    end
+
+    // two dissenting lanes, the higher one on every lane index
+    for (int lane = 1; lane < 10; lane++) begin
+      for (int s = 0; s < 2; s++) begin
+        request = line_request(s, random_address());
+        request.valid0[lane] = 1'b0;
+        request.valid0[random_range(0, lane - 1)] = 1'b0;
+        request.expect_framing = 1;
+        push_request(s, request);
+      end
+      drain($sformatf("two dissenting lanes up to %0d", lane));
     end
 
     // a lone beat followed by an idle cycle
@@ -2105,6 +2147,47 @@ module rrb_tb;
       fail("scrub queued at the RDCLK reset did not end with scrub done");
     background_traffic(10, 0);
     drain("traffic after the scrub reset");
+
+    // lane FIFOs on A overflow while the core clock runs slow
+    ring_expect(REG_STATUS, 32'h2, 32'h0, "STATUS overflow A before");
+    period_before = core_period_ns;
+    core_period_ns = 4.0;
+    wait_cycles(4);
+    for (int i = 0; i < 24; i++)
+      raw_burst(0);
+    wait_cycles(200);
+    core_period_ns = period_before;
+    wait_cycles(40);
+
+    // the burst after the overflow carries the framing mark, so it must have no command
+    raw_burst(0);
+    raw_burst(0);
+    wait_cycles(GUARD_CYCLES + 20);
+    ring_expect(REG_STATUS, 32'h2, 32'h2, "STATUS overflow A");
+    ring_write(REG_STATUS, 32'h2);
+    ring_expect(REG_STATUS, 32'h2, 32'h0, "STATUS overflow A after clear");
+    wait_ready();
+    background_traffic(10, 0);
+    drain("traffic after the overflow on A");
+
+    // the same on B
+    ring_expect(REG_STATUS, 32'h4, 32'h0, "STATUS overflow B before");
+    core_period_ns = 4.0;
+    wait_cycles(4);
+    for (int i = 0; i < 24; i++)
+      raw_burst(1);
+    wait_cycles(200);
+    core_period_ns = period_before;
+    wait_cycles(40);
+    raw_burst(1);
+    raw_burst(1);
+    wait_cycles(GUARD_CYCLES + 20);
+    ring_expect(REG_STATUS, 32'h4, 32'h4, "STATUS overflow B");
+    ring_write(REG_STATUS, 32'h4);
+    ring_expect(REG_STATUS, 32'h4, 32'h0, "STATUS overflow B after clear");
+    wait_ready();
+    background_traffic(10, 0);
+    drain("traffic after the overflow on B");
     $display("framing: %0d and %0d answers, %0d poisoned", answers[0], answers[1], poisoned_seen);
   endtask
 
@@ -2122,6 +2205,13 @@ module rrb_tb;
       if (max_outstanding_demand[s] < STAGING_SLOTS - 8 || max_outstanding_demand[s] > STAGING_SLOTS + 8)
         fail($sformatf("subchannel %0d held %0d demand reads, staging has %0d slots", s,
                        max_outstanding_demand[s], STAGING_SLOTS));
+
+    // release the stall, every staging slot and ready-queue entry has a line
+    host_ready_percent = 100;
+    drain("host release after the stall");
+    host_ready_percent = 0;
+    background_traffic(300, 0);
+    wait_cycles(3000);
     core_reset();
     requests[0].delete();
     requests[1].delete();
