@@ -158,8 +158,7 @@ module rrb #(
   logic [1:0][33:0]        key_addr;
   logic [1:0][33:0]        key_addr_next;
   logic [1:0][11:0]        key_tag_next;
-  logic [1:0]              push;
-  logic [1:0]              demand_push;
+  logic [1:0]              demand_pushed;
   logic [1:0][1:0]         queue_room;
   logic [1:0]              queue_idle;
 
@@ -279,8 +278,7 @@ module rrb #(
     .key_addr     (key_addr[0]),
     .key_addr_next(key_addr_next[0]),
     .key_tag_next (key_tag_next[0]),
-    .push         (push[0]),
-    .demand_push  (demand_push[0]),
+    .demand_pushed(demand_pushed[0]),
     .queue_room   (queue_room[0]),
     .queue_idle   (queue_idle[0])
   );
@@ -305,8 +303,7 @@ module rrb #(
     .key_addr     (key_addr[1]),
     .key_addr_next(key_addr_next[1]),
     .key_tag_next (key_tag_next[1]),
-    .push         (push[1]),
-    .demand_push  (demand_push[1]),
+    .demand_pushed(demand_pushed[1]),
     .queue_room   (queue_room[1]),
     .queue_idle   (queue_idle[1])
   );
@@ -328,9 +325,11 @@ module rrb #(
     .queue_idle        (queue_idle[0]),
     .tracker_empty     (tracker_empty[0]),
     .reissue_held      (reissue_held[0]),
-    .push              (push[0]),
-    .demand_push       (demand_push[0]),
-    .other_demand_push (demand_push[1]),
+    .rd_valid          (sch_a_rd_valid),
+    .rd_kind           (sch_a_rd_kind),
+    .other_valid       (sch_b_rd_valid),
+    .other_kind        (sch_b_rd_kind),
+    .other_rd_ready    (rd_ready[1]),
     .queue_room        (queue_room[0]),
     .slot_room         (slot_room[0]),
     .tracker_room      (tracker_room),
@@ -350,9 +349,11 @@ module rrb #(
     .queue_idle        (queue_idle[1]),
     .tracker_empty     (tracker_empty[1]),
     .reissue_held      (reissue_held[1]),
-    .push              (push[1]),
-    .demand_push       (demand_push[1]),
-    .other_demand_push (demand_push[0]),
+    .rd_valid          (sch_b_rd_valid),
+    .rd_kind           (sch_b_rd_kind),
+    .other_valid       (sch_a_rd_valid),
+    .other_kind        (sch_a_rd_kind),
+    .other_rd_ready    (rd_ready[0]),
     .queue_room        (queue_room[1]),
     .slot_room         (slot_room[1]),
     .tracker_room      (tracker_room),
@@ -402,7 +403,7 @@ module rrb #(
     .push_valid    (push_valid),
     .push_slot     (push_slot),
     .busy          (busy),
-    .demand_push   (demand_push),
+    .push_pending  (demand_pushed),
     .tracker_room  (tracker_room),
     .reissue_valid (reissue_valid),
     .reissue_sub   (reissue_sub),
@@ -424,7 +425,7 @@ module rrb #(
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .demand_push (demand_push[0]),
+    .push_pending(demand_pushed[0]),
     .slot_room   (slot_room[0]),
     .free_slot   (free_slot[0]),
     .slot_take   (slot_take[0]),
@@ -455,7 +456,7 @@ module rrb #(
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .demand_push (demand_push[1]),
+    .push_pending(demand_pushed[1]),
     .slot_room   (slot_room[1]),
     .free_slot   (free_slot[1]),
     .slot_take   (slot_take[1]),

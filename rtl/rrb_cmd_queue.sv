@@ -29,8 +29,7 @@ module rrb_cmd_queue (
   output logic [33:0] key_addr_next,
   output logic [11:0] key_tag_next,
 
-  output logic        push,
-  output logic        demand_push,
+  output logic        demand_pushed,
   output logic [1:0]  queue_room,
   output logic        queue_idle
 );
@@ -43,14 +42,19 @@ module rrb_cmd_queue (
   logic [33:0] in_addr;
   logic [1:0]  in_kind;
 
-  assign push = rd_valid && ((rd_kind == 2'd1) ? rt_ready : rd_ready);
-  assign demand_push = push && (rd_kind[0] == rd_kind[1]);
+  logic push;
 
+  assign push = rd_valid && ((rd_kind == 2'd1) ? rt_ready : rd_ready);
+
+  // The demand count of staging and tracker takes the push from this
+  // register, so that the port decode drives only local loads.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
+      demand_pushed <= 1'b0;
     end else begin
       in_valid <= push;
+      demand_pushed <= push && (rd_kind[0] == rd_kind[1]);
     end
   end
 

@@ -50,7 +50,7 @@ module rrb_retry_tracker (
   output logic [1:0]       busy,
 
   // budget
-  input  logic [1:0]       demand_push,
+  input  logic [1:0]       push_pending,
   output logic [2:0]       tracker_room,
 
   // reissues
@@ -642,7 +642,6 @@ module rrb_retry_tracker (
   // At most one unit a subchannel is freed a cycle, so the compares are taken
   // from the register and the frees only pick among them.
   logic [5:0] used;
-  logic [1:0] push_pending;
   logic [1:0] unit_free;
   logic [2:0] room_index;
   logic [6:0] used_below;
@@ -654,10 +653,8 @@ module rrb_retry_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
-      push_pending <= '0;
     end else begin
       used <= used + 6'(push_pending[0]) + 6'(push_pending[1]) - 6'(unit_free[0]) - 6'(unit_free[1]);
-      push_pending <= demand_push;
     end
   end
 

@@ -11,7 +11,7 @@ module rrb_staging (
   input  logic         scan_en,
 
   // reservation
-  input  logic         demand_push,
+  input  logic         push_pending,
   output logic [1:0]   slot_room,
   output logic [7:0]   free_slot,
   input  logic         slot_take,
@@ -54,7 +54,6 @@ module rrb_staging (
   // whether one slot is left after this edge, without (bit 0) and with
   // (bit 1) a push at it; the compares come from registers.
   logic [8:0] available;
-  logic       push_pending;
   logic [1:0] step;
   logic [2:0] available_above;
   logic       room_without_push;
@@ -63,10 +62,8 @@ module rrb_staging (
   always_ff @(posedge clk) begin
     if (rst) begin
       available <= 9'(DEMAND_SLOTS);
-      push_pending <= 1'b0;
     end else begin
       available <= available + 9'(read_issue) - 9'(push_pending);
-      push_pending <= demand_push;
     end
   end
 

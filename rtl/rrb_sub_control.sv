@@ -15,9 +15,11 @@ module rrb_sub_control (
   input  logic tracker_empty,
   input  logic reissue_held,
 
-  input  logic       push,
-  input  logic       demand_push,
-  input  logic       other_demand_push,
+  input  logic       rd_valid,
+  input  logic [1:0] rd_kind,
+  input  logic       other_valid,
+  input  logic [1:0] other_kind,
+  input  logic       other_rd_ready,
   input  logic [1:0] queue_room,
   input  logic [1:0] slot_room,
   input  logic [2:0] tracker_room,
@@ -93,12 +95,24 @@ module rrb_sub_control (
     end
   end
 
+  // Whether the next state leaves RUN, written without the queue and
+  // tracker conditions that only move between the abort states.
+  logic leave_run;
+
+  always_comb begin
+    case (state)
+      RUN: leave_run = front_rst || framing_event;
+      GUARD: leave_run = front_rst || (guard_count != 9'd511);
+      default: leave_run = 1'b1;
+    endcase
+  end
+
   // Kept as its own register, because it fans out across the tracker.
   always_ff @(posedge clk) begin
     if (rst) begin
       aborting <= 1'b1;
     end else begin
-      aborting <= (state_next != RUN);
+      aborting <= leave_run;
     end
   end
 
@@ -119,7 +133,7 @@ module rrb_sub_control (
     if (rst) begin
       flush_enable <= 1'b0;
     end else begin
-      flush_enable <= (state != RUN) && (state_next != RUN) && (settle >= 3'd5);
+      flush_enable <= (state != RUN) && leave_run && (settle >= 3'd5);
     end
   end
 
@@ -142,25 +156,64 @@ module rrb_sub_control (
   assign running = (state == RUN) && !front_rst;
 
   // Rooms for each kind of push at this edge, indexed by the other
-  // subchannel's demand push. The pushes come from the ports late in the
-  // cycle, so they only pick among these.
+  // subchannel's demand push.
   for (genvar other = 0; other < 2; other++) begin : g_room
     assign room_demand[other] = running && queue_room[1] && slot_room[1] && tracker_room[1 + other];
     assign room_other[other] = running && queue_room[1] && slot_room[0] && tracker_room[other];
     assign room_none[other] = running && queue_room[0] && slot_room[0] && tracker_room[other];
   end
 
-  always_comb begin
-    if (demand_push) begin
-      rd_ready_next = room_demand[other_demand_push];
-    end else if (push) begin
-      rd_ready_next = room_other[other_demand_push];
-    end else begin
-      rd_ready_next = room_none[other_demand_push];
-    end
+  // The scheduler's valids and kinds arrive late in the cycle. The readies
+  // that decide the pushes are registers, so they are folded into the rooms
+  // first, and the port bits only select among the results. The kept nets
+  // hold that form in synthesis, which would otherwise share the port
+  // decode with the command queue's.
+  (* keep *) logic       own_demand;
+  (* keep *) logic       own_retry;
+  (* keep *) logic       own_scrub;
+  (* keep *) logic       own_idle;
+  (* keep *) logic       other_demand;
+  (* keep *) logic [1:0] pick_demand;
+  (* keep *) logic [1:0] pick_retry;
+  (* keep *) logic [1:0] pick_scrub;
+  (* keep *) logic [1:0] pick_idle;
+  logic [1:0] pick_own;
+
+  assign own_demand = rd_valid && (rd_kind[0] == rd_kind[1]);
+  assign own_retry = rd_valid && (rd_kind == 2'd1);
+  assign own_scrub = rd_valid && (rd_kind == 2'd2);
+  assign own_idle = !rd_valid;
+  assign other_demand = other_valid && (other_kind[0] == other_kind[1]);
+
+  assign pick_demand[0] = rd_ready ? room_demand[0] : room_none[0];
+  assign pick_retry[0] = rt_ready ? room_other[0] : room_none[0];
+  assign pick_scrub[0] = rd_ready ? room_other[0] : room_none[0];
+  assign pick_idle[0] = room_none[0];
+  assign pick_demand[1] = other_rd_ready ? (rd_ready ? room_demand[1] : room_none[1]) : pick_demand[0];
+  assign pick_retry[1] = other_rd_ready ? (rt_ready ? room_other[1] : room_none[1]) : pick_retry[0];
+  assign pick_scrub[1] = other_rd_ready ? (rd_ready ? room_other[1] : room_none[1]) : pick_scrub[0];
+  assign pick_idle[1] = other_rd_ready ? room_none[1] : room_none[0];
+
+  for (genvar other = 0; other < 2; other++) begin : g_pick
+    assign pick_own[other] = (own_demand && pick_demand[other])
+                          || (own_retry && pick_retry[other])
+                          || (own_scrub && pick_scrub[other])
+                          || (own_idle && pick_idle[other]);
   end
 
-  assign rt_ready_next = running && (push ? queue_room[1] : queue_room[0]);
+  assign rd_ready_next = other_demand ? pick_own[1] : pick_own[0];
+
+  // retry ready
+  (* keep *) logic retry_push_room;
+  (* keep *) logic read_push_room;
+  (* keep *) logic idle_room;
+
+  assign retry_push_room = running && (rt_ready ? queue_room[1] : queue_room[0]);
+  assign read_push_room = running && (rd_ready ? queue_room[1] : queue_room[0]);
+  assign idle_room = running && queue_room[0];
+  assign rt_ready_next = (own_retry && retry_push_room)
+                      || ((own_demand || own_scrub) && read_push_room)
+                      || (own_idle && idle_room);
 
   always_ff @(posedge clk) begin
     if (rst) begin
