@@ -14,6 +14,11 @@ repair_design
 
 # Legalisation
 detailed_placement
+
+# Setup repair with ideal clocks, so that the tree starts from a placement that meets timing
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
