@@ -28,6 +28,7 @@ help:
 	@echo "make signoff         full sign-off from a clean checkout"
 
 include tools/tools.mk
+include tools/checks.mk
 -include flow/flow.mk
 
 check-tools:
