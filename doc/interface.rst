@@ -247,7 +247,10 @@ Host return
 -----------
 
 ``host_data``, ``host_status`` and ``host_tag`` hold while ``host_valid`` is high
-and ``host_ready`` is low. The host may drive ``host_ready`` freely. Every demand
+and ``host_ready`` is low. They change only when a new line is presented, so
+while ``host_valid`` is low they keep the last line taken (after a core reset
+their value is undefined until the first line). The host may drive
+``host_ready`` freely. Every demand
 read is answered exactly once, then reported on ``sch_a_done`` (or ``_b_``) with
 its tag in the same cycle as, or after, the cycle it is taken. Retry reads are
 answered under the original tag. Scrub reads never reach the host.

@@ -772,6 +772,7 @@ module rrb_tb;
   real ready_guard_to_ns [2];
 
   logic host_hold;
+  logic host_idle_hold;
   logic [511:0] held_data;
   logic [7:0] held_status;
   logic [11:0] held_tag;
@@ -1188,11 +1189,19 @@ module rrb_tb;
       // host port, whose outputs fall when the core reset acts
       if (!core_rst_n || core_edges_high <= 2) begin
         host_hold = 0;
+        host_idle_hold = 0;
         cmd_hold = 0;
       end
       if (host_hold && (host_valid !== 1'b1 || host_data !== held_data
                         || host_status !== held_status || host_tag !== held_tag))
         fail("host output changed while host_ready was low");
+
+      // The host output register is loaded only with lines from the output
+      // queue, so it also holds while host_valid is low.
+      if (host_idle_hold && host_valid === 1'b0
+          && (host_data !== held_data || host_status !== held_status || host_tag !== held_tag))
+        fail($sformatf("host output changed while host_valid was low, tag %0h status %02h after tag %0h status %02h",
+                       host_tag, host_status, held_tag, held_status));
       if (host_valid === 1'b1 && host_fresh) begin
         presented_cycle = cycle;
         if (sch_cmd_valid === 1'b1 && sch_cmd_op == OP_REISSUE && sch_cmd_tag == host_tag)
@@ -1206,6 +1215,7 @@ module rrb_tb;
       if (host_valid === 1'b1 && host_ready)
         host_take();
       host_hold = (host_valid === 1'b1) && !host_ready;
+      host_idle_hold = 1;
       host_fresh = !(host_valid === 1'b1) || host_ready;
       held_data = host_data;
       held_status = host_status;
@@ -1437,6 +1447,12 @@ module rrb_tb;
     return reads.size() == 0;
   endfunction
 
+  // after a stuck port the rest of the run only adds waiting
+  task automatic stop_run();
+    $display("BENCH FAIL %s: %0d errors, run stopped early", test_name, errors);
+    $finish;
+  endtask
+
   task automatic drain(input string step, input int limit = 40000);
     int waited;
     waited = 0;
@@ -1455,6 +1471,7 @@ module rrb_tb;
       for (int s = 0; s < 2; s++)
         $display("  subchannel %0d: %0d requests, %0d bursts in DRAM, offer %0d, rd_ready %b rt_ready %b",
                  s, requests[s].size(), dram[s].size(), offer_active[s], rd_ready[s], rt_ready[s]);
+      stop_run();
     end
     wait_cycles(64);
   endtask
@@ -1467,8 +1484,10 @@ module rrb_tb;
       @(posedge ck_core);
       waited++;
     end
-    if (waited >= limit)
+    if (waited >= limit) begin
       fail("read ports did not open after the reset");
+      stop_run();
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1739,6 +1758,15 @@ module rrb_tb;
     if (scrub_reads_seen != int'(value))
       fail("scrub read issued with scrubbing disabled");
     ring_expect(REG_ERROR_COUNT + 8'(20 * 3 + 10 + 7), 32'hff, 4, "ERROR_COUNT with scrubbing off");
+
+    // one device's count saturates
+    for (int i = 0; i < 260; i++) begin
+      request = line_request(0, {3'd6, 31'(32'h60000 + i)});
+      request.burst ^= single_device_mask(2);
+      push_request(0, request);
+    end
+    drain("error count saturation");
+    ring_expect(REG_ERROR_COUNT + 8'(20 * 6 + 2), 32'hff, 255, "ERROR_COUNT saturated");
   endtask
 
   task automatic wait_reissue(input int tag, input int limit = 2000);
@@ -1898,6 +1926,17 @@ module rrb_tb;
       rdclk_reset(s);
       wait_cycles(GUARD_CYCLES + 40);
       drain($sformatf("RDCLK reset %0d", s));
+    end
+
+    // a second RDCLK reset while the guard of the first runs
+    for (int s = 0; s < 2; s++) begin
+      background_traffic(40, 2);
+      wait_cycles(100);
+      rdclk_reset(s);
+      wait_cycles(250);
+      rdclk_reset(s);
+      wait_cycles(GUARD_CYCLES + 40);
+      drain($sformatf("RDCLK reset %0d inside the guard", s));
     end
 
     // a head's reissue held in sch_cmd across an RDCLK reset, then its tag reused (M2)
@@ -2085,6 +2124,27 @@ module rrb_tb;
       background_traffic(20, 0);
       drain($sformatf("traffic after the framing error on %0d", s));
     end
+
+    // A lone beat with up to 14 reads queued behind it on each subchannel.
+    // The framing stays armed, so their bursts keep arriving while the queue
+    // is answered, and the queue length moves the last answer across the
+    // burst arrivals.
+    dram_latency_min_ns = 120.0;
+    dram_latency_max_ns = 120.0;
+    for (int queued = 4; queued <= 14; queued++) begin
+      for (int s = 0; s < 2; s++) begin
+        request = line_request(s, random_address());
+        request.valid1 = '0;
+        request.expect_framing = 1;
+        push_request(s, request);
+        for (int i = 0; i < queued; i++)
+          push_request(s, line_request(s, random_address()));
+      end
+      drain($sformatf("lone beat with %0d reads queued", queued));
+      wait_ready();
+    end
+    dram_latency_min_ns = 40.0;
+    dram_latency_max_ns = 40.0;
 
     // two dissenting lanes, the higher one on every lane index
     for (int lane = 1; lane < 10; lane++) begin
@@ -2351,6 +2411,7 @@ module rrb_tb;
     cmd_ready_percent = 100;
     // every bench variable starts known, whatever the simulator fills in
     host_hold = 0;
+    host_idle_hold = 0;
     host_fresh = 1;
     presented_cycle = 0;
     held_data = '0;
