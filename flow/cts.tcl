@@ -112,6 +112,10 @@ foreach trunk_net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
 set_dont_touch [$core_mux getName]
+# The other roots too, since timing repair would otherwise clone them into the trees they drive.
+foreach root {u_rdclk_a_mux u_rdclk_b_mux u_ring_clk_mux} {
+    set_dont_touch [[clock_root $root] getName]
+}
 foreach inst [$block getInsts] {
     if {[string match ck_core_trunk_* [$inst getName]]} {
         set_dont_touch [$inst getName]
@@ -129,39 +133,30 @@ foreach inst [$block getInsts] {
 # Tree below the trunk, and the other clocks
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -no_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -no_inverters -no_gate_clones -apply_ndr full
 
 # Macros onto the register tree
 # Each macro clock pin joins the input net of the nearest ungated leaf buffer, one macro to a leaf. A macro
 # on the leaf net itself came about 40 ps after the registers, from its 25 fF pin and the wire to its edge.
+# Only buffers of the CK_CORE tree count: a leaf of an RDCLK tree can lie nearer to a macro.
 set leaf_drivers {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![string match BUF* $master_name]} continue
-    set out_net [[$inst findITerm Y] getNet]
-    if {$out_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} continue
-    set drives_flops 0
-    foreach iterm [$out_net getITerms] {
-        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
+set nets [list $core_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net eq "NULL"} continue
+        lappend nets $out_net
+        foreach load [$out_net getITerms] {
+            if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                lappend leaf_drivers $inst
+                break
+            }
         }
     }
-    if {!$drives_flops} continue
-    set upstream [[$inst findITerm A] getNet]
-    set gated 0
-    for {set depth 0} {$depth < 16 && $upstream ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$upstream getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} break
-        if {[is_clock_gate $driver]} { set gated 1; break }
-        if {![string match BUF* [[$driver getMaster] getName]]} break
-        set upstream [[$driver findITerm A] getNet]
-    }
-    if {$gated || $upstream eq "NULL" || $depth >= 16} continue
-    lappend leaf_drivers $inst
 }
 set macro_leaves {}
 foreach iterm $core_macros {
@@ -188,6 +183,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach iterm $core_macros {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable arrival {report_arrival -scene slow [get_pins $pin]}
+    if {![regexp {\(CK_CORE \^\)} $arrival] || [regexp {RDCLK|RING} $arrival]} {
+        error "$pin is not clocked by CK_CORE alone"
+    }
+}
 report_clock_latency -clock {CK_CORE RDCLK_A RDCLK_B}
 report_clock_skew -clock {CK_CORE RDCLK_A RDCLK_B}
 report_worst_slack -max
@@ -225,4 +227,4 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-save_stage 10_cts
+save_stage 10_tree

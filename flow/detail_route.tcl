@@ -7,6 +7,8 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# The router takes most of the flow's time, so it runs on eight threads; the count is fixed, so results repeat.
+set_thread_count 8
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
     -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 

@@ -71,8 +71,11 @@ $(RRB)/rrb_placed.png: $(RRB)/9_detail_place.odb flow/picture.tcl
 check_floorplan: $(RRB)/9_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(RRB) --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt
 
-$(RRB)/10_cts.odb: $(RRB)/9_detail_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(RRB)/10_tree.odb: $(RRB)/9_detail_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,10_cts,$(LAYOUT) flow/cts.tcl)
+
+$(RRB)/10_cts.odb: $(RRB)/10_tree.odb flow/scan_clock.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)
+	$(call run_stage,10_scan_clock,$(LAYOUT) flow/scan_clock.tcl)
 
 $(RRB)/11_global_route.odb: $(RRB)/10_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,11_global_route,$(LAYOUT) flow/route.tcl)

@@ -45,7 +45,8 @@ proc snap_up {value origin grid} {
 # Pair geometry
 # The pins are on the left edge, so a pair is MY on the left and R0 on the right, pins facing over the channel.
 set right_offset [expr {[snap_up [expr {$macro_width + $macro_channel}] 0 $site_width]}]
-set pair_pitch [expr {[snap_up [expr {$right_offset + $macro_width}] 0 $site_width]}]
+# Pairs stand back to back with their halos between them, since abutting M4 obstructions break spacing.
+set pair_pitch [expr {[snap_up [expr {$right_offset + $macro_width + 2 * $macro_halo}] 0 $site_width]}]
 set group_width [expr {2 * $pair_pitch + $right_offset + $macro_width}]
 set row_pitch [expr {$macro_height + $macro_row_gap}]
 set band_height [expr {3 * $macro_height + 2 * $macro_row_gap}]

@@ -72,7 +72,7 @@ set pin_depth 0.6
 # Macros
 set macro_master fakeram7_128x64
 set macro_channel 12.0
-set macro_row_gap 0.0
+set macro_row_gap 2.16
 set macro_halo 0.5
 
 # Taps
