@@ -61,3 +61,10 @@ check_floorplan_bad: $(RRB)/9_detail_place.def
 # The README's picture, made from the placed DEF of $(RRB)
 doc/rrb_layout.png: $(RRB)/9_detail_place.odb flow/picture.tcl
 	env PICTURE_WIDTH=800 PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RRB)/logs/readme_picture.log 2>&1
+
+# Full sign-off: the layout from a clean checkout to GDS, the sign-off command, then the project's own checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
+signoff: gds
+	signoff run signoff/rrb.toml --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k check_floorplan clock_report lane_report slvt_share scan_flush xcheck eqcheck || status=1; \
+	exit $$status

@@ -121,6 +121,13 @@ needs a free, unreserved staging slot and room in the tracker budget:
 * Each of ``sch_a_rd_ready`` and ``sch_b_rd_ready`` is high only while that
   count is at most 30, because both subchannels can push at the same edge.
 
+The scheduler's valid and kind arrive late in the cycle (333 ps input delay),
+so the ready logic never decodes a push first and then compares. For each case
+of the own request (none, demand, retry or scrub) and of the other subchannel's
+request, the rooms and the registered readies give the next ready ahead of time,
+and the port bits only select among these results. The demand count in staging
+and in the tracker takes the push from a register in the command queue.
+
 With this budget no return ever finds the tracker full. A retry reuses its
 head's entry and slot, and a scrub never enters the tracker, so neither is
 counted.
@@ -450,8 +457,10 @@ macros' 50 ps input hold needs. No macro is rotated by 90 degrees, because the
 pins would then leave M4. The halo beside a macro is 0.5 um. One pair is
 ``2 x 16.72 + 12 = 45.4`` um wide, three pairs with their halos take 139 um of
 the 159 um half, and the remaining 20 um of each half forms a logic column at
-the middle of the die for the read data going north. Three rows of 21.6 um with
-two 2 um gaps give the middle band's 69 um. Bank 0 is nearest the decoders:
+the middle of the die for the read data going north. Pairs stand back to back
+with 1 um between them, the two halos, because abutting M4 obstructions break the
+spacing rule. Three rows of 21.6 um with two 2.16 um gaps (eight rows, so that
+the pins stay on M4 tracks) give the middle band's 69 um. Bank 0 is nearest the decoders:
 
 =====================  ==================  ==================  ==================
 Row                    Pair 1 (west)       Pair 2              Pair 3 (east)
@@ -507,7 +516,13 @@ Each RDCLK tree starts at its pin in the middle of its ten lanes and reaches
 lanes up to 80 um away. It is balanced across the lanes to at most 25 ps within
 a lane and 60 ps across the ten, with at most 380 ps of insertion. Its insertion
 also sets the capture point (see Port budgets), and the target is about 300 ps.
-SCAN_CLK reaches only the four clock muxes.
+SCAN_CLK reaches only the four clock muxes. In shift mode it then runs through
+all four trees, whose insertions differ by up to 150 ps, so the functional
+paths between domains would miss hold. The scan clock port therefore gets its
+own SLVT repeater chain to each mux, and delay buffers before the RDCLK and ring
+muxes bring those trees' mean arrival to about 10 ps after CK_CORE's at the fast
+corner, where hold binds. Most paths between domains run into CK_CORE, so the
+small lead keeps their hold. The functional clocks never pass these buffers.
 
 Port budgets
 ------------
