@@ -14,7 +14,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan_swap pins macros taps pdn global_place scan_stitch detail_place place picture check_floorplan
-.PHONY: cts global_route detail_route route final gds
+.PHONY: cts global_route detail_route route eco final gds
 
 synth: $(RRB)/synth/rrb.v
 floorplan: $(RRB)/1_floorplan.odb
@@ -32,6 +32,7 @@ cts: $(RRB)/10_cts.odb
 global_route: $(RRB)/11_global_route.odb
 detail_route: $(RRB)/12_detail_route.odb
 route: detail_route
+eco: $(RRB)/12_eco.odb
 final: $(RRB)/13_final.odb
 gds: $(RRB)/final.gds
 
@@ -83,7 +84,10 @@ $(RRB)/11_global_route.odb: $(RRB)/10_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) 
 $(RRB)/12_detail_route.odb: $(RRB)/11_global_route.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
 
-$(RRB)/13_final.odb: $(RRB)/12_detail_route.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,12_eco,$(LAYOUT) flow/eco.tcl)
+
+$(RRB)/13_final.odb: $(RRB)/12_eco.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,13_final,$(LAYOUT) flow/final.tcl)
 
 # GDS: the routed DEF with the cells' own layouts, streamed by KLayout with the platform's layer map
