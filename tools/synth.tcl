@@ -40,7 +40,8 @@ read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 # An enable tied high must not remove its clock gate, so the gates stay as instantiated.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
-synthesize
+# The stages guide the equivalence check of the layout's netlists, and leave the netlist as it is.
+synthesize -stages $result_dir/stages
 write_netlist $result_dir/rrb.v
 report_results > $result_dir/results.txt
 report_design_area > $result_dir/area.txt
