@@ -29,6 +29,7 @@ help:
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eq.mk
 -include flow/flow.mk
 
 check-tools:
