@@ -111,7 +111,10 @@ First review
      - 12 um channels, a halo of at most 0.5 um, and hold buffers budgeted in the
        channel.
      - first full pass, placed density around the macros and fast-corner hold
-       after the clock tree
+       after the clock tree. Run (second routed pass, ``scripts/macro_density.py``
+       and extracted timing): the densest channel holds 60% cells when placed and
+       88% after the tree and hold repair, which took about 7,900 hold buffers,
+       and the worst macro input meets hold by 13 ps at FF
    * - R10
      - 29,000 scan flops alone take 10,570 um\ :sup:`2`, which leaves
        0.061 um\ :sup:`2` for each other cell. At a realistic 0.08 to 0.11
@@ -127,7 +130,10 @@ First review
      - medium
      - SLVT trunk, tree buffers and clock gates, a capped depth below each tap,
        and a stage budget for the insertion.
-     - first full pass, CK_CORE clock report at the slow corner
+     - first full pass, CK_CORE clock report at the slow corner. Run (second
+       routed pass, ``make clock_report``): 451 ps of insertion and 77 ps of
+       spread at SS, over the 380 ps limit. The tree below the trunk has six
+       levels instead of four, and routing adds about 90 ps; the item is open
 
 The capture point was also corrected. The falling edge of RDCLK sits near the
 middle of the data eye only with the tree's insertion (about 300 ps) added.
