@@ -1,7 +1,7 @@
 # Detailed routing, M1 to M7
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/11_global_route.odb
+read_db $build_dir/11_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

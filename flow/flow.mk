@@ -81,7 +81,10 @@ $(RRB)/10_cts.odb: $(RRB)/10_tree.odb flow/scan_clock.tcl $(LAYOUT_SETTINGS) $(S
 $(RRB)/11_global_route.odb: $(RRB)/10_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,11_global_route,$(LAYOUT) flow/route.tcl)
 
-$(RRB)/12_detail_route.odb: $(RRB)/11_global_route.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
+$(RRB)/11_shift_hold.odb: $(RRB)/11_global_route.odb flow/shift_hold.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)
+	$(call run_stage,11_shift_hold,$(LAYOUT) flow/shift_hold.tcl)
+
+$(RRB)/12_detail_route.odb: $(RRB)/11_shift_hold.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
 
 $(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)

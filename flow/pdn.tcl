@@ -1,4 +1,4 @@
-# Power grid: M1 rails, M5 and M6 straps, M8 and M9 mesh, and M5 over the macros' M4 supply stripes
+# Power grid: M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh, and M5 over the macros' M4 supply stripes
 source flow/settings.tcl
 read_libraries
 read_db $build_dir/5_taps.odb
@@ -10,19 +10,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M9 straps are the block's supply pins, where the chip grid lands.
+# The M9 straps are the block's supply pins, where the chip grid lands. M7 carries straps too: M6 and M8
+# run the same way, so without M7 the current from M8 could only reach M5 through via stacks that leave
+# M6 pads wider than its rule allows, at a few points far apart.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -pitch 5.4 -offset 1.08
-# M8 runs parallel to M6, so each M8 strap sits midway between two M6 straps, where the via stacks from M5
-# pass M6 without touching the other net.
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -pitch 21.6 -offset 2.43 -extend_to_boundary
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -pitch 21.6 -offset 4.32 -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {M1 M5}
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -pitch 10.8 -offset 2.43 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -pitch 10.8 -offset 4.32 -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
-# Vias stacked through M6 and M7 and from M8 to M9 at the default pitch break the cut spacing rules.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.08
+# Via arrays at the default pitch break the cut spacing rules from V6 up.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid

@@ -19,7 +19,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+# The test controls are constants in both modes, so repair would pass over their nets; they are freed
+# for it, because their slew and load still count, at the clock gates' test pins too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
