@@ -59,9 +59,10 @@ check_floorplan_bad: $(RRB)/9_detail_place.def
 	    grep "macro orientation" $(BUILD)/bad_floorplan/check.log; \
 	fi
 
-# The README's picture, made from the placed DEF of $(RRB)
-doc/rrb_layout.png: $(RRB)/9_detail_place.odb flow/picture.tcl
-	env PICTURE_WIDTH=800 PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(RRB)/logs/readme_picture.log 2>&1
+# The README's picture, made from the routed GDS of $(RRB) with the kit's layer colours
+doc/rrb_layout.png: $(RRB)/final.gds scripts/gds_picture.py
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(RRB)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd png=$@ -rd width=800 > $(RRB)/logs/readme_picture.log 2>&1
 
 # Full sign-off: the layout from a clean checkout to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
