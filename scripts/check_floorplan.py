@@ -395,8 +395,9 @@ def check_chains(report, layout, async_inputs):
 
     def next_hop(net, port_index):
         """The next scan flop or the chain's own scan_out, through buffers and inverters."""
+        # Setup repair at placement can put long repeater chains between a chain's last flop and its port.
         frontier = [net]
-        for _ in range(8):
+        for _ in range(64):
             following = []
             for current in frontier:
                 if ("PIN", f"scan_out[{port_index}]") in nets[current]["members"]:
