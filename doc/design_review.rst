@@ -113,7 +113,8 @@ First review
      - first full pass, placed density around the macros and fast-corner hold
        after the clock tree. Run (second routed pass, ``scripts/macro_density.py``
        and extracted timing): the densest channel holds 60% cells when placed and
-       88% after the tree and hold repair, which took about 7,900 hold buffers,
+       88% after the tree and hold repair (85% in the third pass, where functional
+       hold took about 9,800 buffers),
        and the worst macro input meets hold by 13 ps at FF
    * - R10
      - 29,000 scan flops alone take 10,570 um\ :sup:`2`, which leaves

@@ -3,8 +3,10 @@ Runs
 
 One row per run that reached a stage. Slack is setup at SS in ``func`` with
 5% OCV and the uncertainties; before the clock tree the clocks are ideal.
-Core area is 320.5 x 145.5 um (46,649 um2) in every run. Utilisation counts
-cells, taps and macros after repair; it starts at 62% after the scan swap.
+The core was 320.5 x 145.5 um (46,649 um2) up to placed-exact-readies and is
+324.8 x 147.7 um (47,963 um2) from the late-select readies on. Utilisation
+counts cells, taps and macros after repair; it starts at 62% after the scan
+swap.
 
 ===========================  =========  ========  ========  ==========  ============  ===  =====
 Run                          Stage      WNS (ps)  TNS (ns)  Hold (ps)   Overflow      DRC  Util.
@@ -13,7 +15,18 @@ placed-first, old pin order  placement  n/a       -6.37     n/a         n/a     
 placed-first                 placement  -37.0     -16.6     +11.2 SS    0 (trial GR)  n/a  64%
 routed-first                 GDS        +86       0         +2.9 FF     0             28   68%
                                                             -374 shift
-placed-exact-readies (last)  placement  -147.3    -17.0     n/a         n/a           n/a  65%
+placed-exact-readies         placement  -147.3    -17.0     n/a         n/a           n/a  65%
+late-select readies          placement  -17.7     -11.5     n/a         n/a           n/a  64%
+routed-second (full1)        GDS        +3.6      0         -75 shift   0             245  69%
+routed-third (full2)         GDS        +2.2      0         +3.1 FF     0             1    69%
+                                                            -14.1 shift
 ===========================  =========  ========  ========  ==========  ============  ===  =====
 
-Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst``.
+The late-select readies row is the placed stage of routed-second; its worst
+path is an RDCLK capture flop with ideal clocks, and CK_CORE meets by 17 ps.
+DRC counts the deck's markers in judged rules from routed-second on (the
+router's own checker finds none in either run).
+
+Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst``,
+``routed-second.rst``, ``routed-third.rst``, with the report excerpts
+``signoff-third.txt``, ``lane-report-third.txt`` and ``clock-report-third.txt``.
