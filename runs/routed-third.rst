@@ -46,6 +46,11 @@ Left open
   the repair at global route a slew margin of 15%.
 * One DRC marker of V0.M1.AUX.3 at (183.43, 124.61); not yet analysed.
 * CK_CORE insertion and spread (own clock report, ``runs/clock-report-third.txt``).
+
+The two fixes above were tried together on a copy of this build from the
+tree stage on. Detailed routing then ended after 564 s with 436 layout faults
+(shorts and spacing, RCX-0577 at extraction), so neither is in the flow. They
+should be tried one at a time.
 * The constraint checks (clocks, sdc, constrained, exceptions) of the whole
   run: on this layout their audit takes over an hour a mode and corner, and it
   was not finished when this record was written. The early sign-off in CI
