@@ -133,11 +133,12 @@ foreach inst [$block getInsts] {
 # Tree below the trunk, and the other clocks
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -no_inverters -no_gate_clones -apply_ndr full
+build_clock_trees $clock_buffers BUFx24_ASAP7_75t_SL 25
 
 # Macros onto the register tree
-# Each macro clock pin joins the input net of the nearest ungated leaf buffer, one macro to a leaf. A macro
-# on the leaf net itself came about 40 ps after the registers, from its 25 fF pin and the wire to its edge.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the input net of the nearest ungated
+# leaf buffer, one macro to a leaf, so that it stands where a leaf buffer stands. A macro on a tree net came
+# 40 to 120 ps after the registers, from its 25 fF pin at the end of a long wire.
 # Only buffers of the CK_CORE tree count: a leaf of an RDCLK tree can lie nearer to a macro.
 set leaf_drivers {}
 set nets [list $core_net]
@@ -159,6 +160,7 @@ while {[llength $nets]} {
     }
 }
 set macro_leaves {}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 foreach iterm $core_macros {
     lassign [pin_centre $iterm] pin_x pin_y
     set best ""
@@ -174,9 +176,33 @@ foreach iterm $core_macros {
     }
     if {$best eq ""} { error "no register leaf for [[$iterm getInst] getName]" }
     dict set macro_leaves $best 1
-    $iterm connect [[$best findITerm A] getNet]
+    # The buffer goes into the channel that the pin faces, 1.5 um from the macro's edge.
+    set macro [$iterm getInst]
+    set macro_box [$macro getBBox]
+    if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+        set buffer_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
+    } else {
+        set buffer_x [expr {double([$macro_box xMax]) / $dbu + 1.5}]
+    }
+    set buffer_name ck_core_macro_[llength [dict keys $macro_leaves]]
+    set macro_net [add_clock_buffer $buffer_name $macro_clock_buffer $buffer_x [expr {double($pin_y) / $dbu}] \
+        [[$best findITerm A] getNet]]
+    $iterm connect $macro_net
+    set_dont_touch $buffer_name
 }
+global_connect
 puts "CK_CORE: [llength $core_macros] macros on [llength $leaf_drivers] register leaves"
+
+# The clock gates keep the cells that the tree builder gave them. Repair had resized 138 of them to LVT
+# for their enable paths, which put 15 to 40 ps on the clock behind each.
+set kept_gates 0
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+        $inst setDoNotTouch 1
+        incr kept_gates
+    }
+}
+puts "clock gates kept: $kept_gates"
 
 # Timing with the tree
 set ::clock_tree_built 1

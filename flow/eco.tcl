@@ -1,31 +1,66 @@
-# Timing ECO on the routed block: threshold-voltage swaps only, which keep every footprint and wire
+# Routed ECO, functional mode: setup, hold, slew and load on extracted parasitics
+# Each round repairs, routes the changed nets again and extracts; a round that loses is undone. Repair on
+# the global routes left 18 pins over the slew limit and -43 ps of setup at the slow corner once the
+# detailed routes were extracted.
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/12_detail_route.odb
+read_db $build_dir/12_eco_shift.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_thread_count 8
 
-# Extracted parasitics at both corners
+# Setup first by threshold-voltage swaps, which keep every footprint and wire. An RVT, LVT and SLVT cell of
+# one size share their layout. The routed repair below found too far a miss to route for (-66 ps at SS).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint
+report_worst_slack -max
+
+# Then setup, hold, slew and load, with the routes of the cells that change
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+repair_routed 3 3 [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    {-bottom_routing_layer M1 -top_routing_layer M7}
+
+# Reports on a fresh extraction at both corners
 file mkdir $build_dir/eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco/routed.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco/routed.spef
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
-# Setup
-# An RVT, LVT and SLVT cell of one size share their layout, so a swap needs no new placement or routing.
-# The clock network keeps its cells.
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint -skip_cell_moves
+# Pins still over the slew limit: their drivers take the SLVT cell of their own size, which keeps the
+# footprint and the wires. Buffers for three such pins did not route in their crowded regions.
+proc slew_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+set block [ord::get_db_block]
+set swapped 0
+foreach pin [slew_violators] {
+    set driver_pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver_pins] != 1} { error "slew pin $pin: no single driver" }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver_pins]]]
+    if {$inst eq "NULL"} { error "slew pin $pin: driver not in the database" }
+    set faster [regsub {_(R|L)$} [[$inst getMaster] getName] _SL]
+    if {$faster eq [[$inst getMaster] getName]} continue
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    puts "slew: [$inst getName] now $faster, for $pin"
+    incr swapped
+}
+puts "slew: $swapped drivers swapped to SLVT"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_design_area
 
 save_stage 12_eco

@@ -87,7 +87,10 @@ $(RRB)/11_shift_hold.odb: $(RRB)/11_global_route.odb flow/shift_hold.tcl $(LAYOU
 $(RRB)/12_detail_route.odb: $(RRB)/11_shift_hold.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
 
-$(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(RRB)/12_eco_shift.odb: $(RRB)/12_detail_route.odb flow/eco_shift.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)
+	$(call run_stage,12_eco_shift,$(LAYOUT) flow/eco_shift.tcl)
+
+$(RRB)/12_eco.odb: $(RRB)/12_eco_shift.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,12_eco,$(LAYOUT) flow/eco.tcl)
 
 $(RRB)/13_final.odb: $(RRB)/12_eco.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)

@@ -10,6 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 file mkdir $build_dir/reports
 
+route_clock_trunks_high
+
 # Global route
 # The route stops with an error while any overflow is left, so a routed result has none.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose

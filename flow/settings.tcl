@@ -8,6 +8,12 @@ set site asap7sc7p5t
 set func_sdc constraints/rrb_func.sdc
 set_thread_count 4
 
+# Steps for which the layout tool has commands of its own are procedures of its hooks, which LAYOUT_HOOKS
+# names (tools/). A stage that needs one fails without them.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_libraries {} {
     global platform_dir flavours
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -90,3 +96,39 @@ set async_inputs {core_rst_n rdclk_a_rst_n rdclk_b_rst_n ring_rst_n}
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Long nets of the CK_CORE tree on the upper layers
+# The trunk and the tree's upper levels span 60 to 160 um, and after routing they came 15 to 20 ps later than
+# estimated on M4 and M5. M6 and M7 have about 0.6 times their resistance per micron. Leaf nets, which end on
+# registers, keep the clock layers.
+set clock_high_layers M6-M7
+set clock_high_span 60.0
+proc route_clock_trunks_high {} {
+    global clock_high_layers clock_high_span
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mux [$block findInst u_ck_core_mux.u_cell]
+    if {$mux eq "NULL"} { error "no CK_CORE clock mux" }
+    set nets [list [[$mux findITerm Y] getNet]]
+    set high {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set ends_on_buffers 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set out_net [[$inst findITerm Y] getNet]
+                if {$out_net ne "NULL"} { lappend nets $out_net }
+            } else {
+                set ends_on_buffers 0
+            }
+        }
+        set box [$net getTermBBox]
+        set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+        if {$ends_on_buffers && $span > $clock_high_span} { lappend high [$net getName] }
+    }
+    if {![llength $high]} { error "no long CK_CORE tree nets found" }
+    keep_nets_on_layers $high $clock_high_layers
+    puts "CK_CORE: [llength $high] tree nets over $clock_high_span um on $clock_high_layers"
+}
