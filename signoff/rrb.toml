@@ -2,10 +2,14 @@ include = "signoff/rrb.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's folder; -D layout=FOLDER judges another build of the flow (make RRB=FOLDER)
+[vars]
+layout = "build/rrb"
+
 [files]
-synth = "build/rrb/synth/rrb.v"
-def = "build/rrb/final.def"
-gds = "build/rrb/final.gds"
+synth = "$layout/synth/rrb.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
