@@ -115,7 +115,10 @@ First review
        and extracted timing): the densest channel holds 60% cells when placed and
        88% after the tree and hold repair (85% in the third pass, where functional
        hold took about 9,800 buffers),
-       and the worst macro input meets hold by 13 ps at FF
+       and the worst macro input meets hold by 13 ps at FF. In the fourth routed
+       pass, with each macro clocked by a buffer of its own, the densest channel
+       holds 75% and all hold in ``func`` meets by 3.5 ps at FF
+       (``runs/routed-fourth.rst``)
    * - R10
      - 29,000 scan flops alone take 10,570 um\ :sup:`2`, which leaves
        0.061 um\ :sup:`2` for each other cell. At a realistic 0.08 to 0.11
@@ -134,7 +137,10 @@ First review
      - first full pass, CK_CORE clock report at the slow corner. Run (second
        routed pass, ``make clock_report``): 451 ps of insertion and 77 ps of
        spread at SS, over the 380 ps limit. The tree below the trunk has six
-       levels instead of four, and routing adds about 90 ps; the item is open
+       levels instead of four, and routing adds about 90 ps. Fourth routed pass
+       (``runs/routed-fourth.rst``): 406 ps and 44.5 ps at SS, after the macros
+       got clock buffers of their own and the clock gates kept their SLVT cells.
+       The spread meets its limit; the insertion is open
 
 The capture point was also corrected. The falling edge of RDCLK sits near the
 middle of the data eye only with the tree's insertion (about 300 ps) added.

@@ -20,6 +20,8 @@ late-select readies          placement  -17.7     -11.5     n/a         n/a     
 routed-second (full1)        GDS        +3.6      0         -75 shift   0             245  69%
 routed-third (full2)         GDS        +2.2      0         +3.1 FF     0             1    69%
                                                             -14.1 shift
+routed-fourth (whole2)       GDS        +4.3      0         +3.5 FF     0             0    68%
+                                                            +0.9 shift
 ===========================  =========  ========  ========  ==========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -28,5 +30,9 @@ DRC counts the deck's markers in judged rules from routed-second on (the
 router's own checker finds none in either run).
 
 Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst``,
-``routed-second.rst``, ``routed-third.rst``, with the report excerpts
-``signoff-third.txt``, ``lane-report-third.txt`` and ``clock-report-third.txt``.
+``routed-second.rst``, ``routed-third.rst``, ``routed-fourth.rst``, with the
+report excerpts ``signoff-third.txt``, ``lane-report-third.txt``,
+``clock-report-third.txt``, ``signoff-whole1.txt`` (the first whole run, on
+the third pass), ``signoff-fourth.txt``, ``lane-report-fourth.txt`` and
+``clock-report-fourth.txt``. ``signoff.csv`` holds the figures of the whole
+runs made with ``--record``.
