@@ -107,3 +107,16 @@ Left open
   found; the rule, V0 as wide as the M1 across it, concerns the cells' own
   V0, and a router patch on a cell's M1 beside one is a guess that was not
   checked.
+
+Whole run
+---------
+
+``signoff run signoff/rrb.toml --record -j 4 --out build/signoff/whole2``
+took 124 minutes (``runs/signoff-fourth.txt``, figures in
+``runs/signoff.csv``). It ended in ``SIGNOFF FAIL`` with 27 checks passed and
+one failed: drc, on the pending row of the third pass's marker, under which
+nothing failed. With that row removed, ``signoff run signoff/rrb.toml --only
+drc --out build/signoff/drc-check`` passed 3 of 3 items (17 minutes). The
+clock checks passed with the CK_CORE port registers within 11.3 ps of the
+mean at SS, 9.3 ps at TT and 10.3 ps at FF (limit 33 ps); the first whole run
+had found 77 ps on the third pass, from the macro-loaded leaf nets.
