@@ -97,3 +97,8 @@ max = 3.75
 [[goal]]
 figure = "bench_clean_latency"
 max = 11
+
+# outline at RTL freeze: 62% starting utilisation, 2.2:1, die 329.076 x 152.010 um
+[[goal]]
+figure = "die_area_um2"
+max = 50100
