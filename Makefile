@@ -68,5 +68,5 @@ doc/rrb_layout.png: $(RRB)/final.gds scripts/gds_picture.py
 SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
 signoff: gds
 	signoff run signoff/rrb.toml --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k check_floorplan clock_report lane_report slvt_share scan_flush xcheck eqcheck || status=1; \
+	$(MAKE) -k check_floorplan clock_report lane_report slvt_share scan_flush xcheck equivalence || status=1; \
 	exit $$status
