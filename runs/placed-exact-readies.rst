@@ -3,7 +3,7 @@ Placement after the exact read readies
 
 The RTL that makes the read readies exact (3.718 and 3.717 cycles per line in
 the bench workload) moved the worst placed path. The flow ran through
-detailed placement into ``build/lead-rrb`` on commit "Take late pops and frees
+detailed placement into ``build/exact`` on commit "Take late pops and frees
 off the ready compares".
 
 =========================================  ========  ==========  =========

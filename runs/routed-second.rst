@@ -3,7 +3,7 @@ Second routed pass and the first full sign-off
 
 This run took the RTL with the late-select readies through the whole flow,
 with the setup repair at placement, the macro gaps, the fixed clock roots and
-the new scan clock stage. It was built in ``build/lead-rrb7`` and then moved
+the new scan clock stage. It was built in ``build/second`` and then moved
 to ``build/rrb``, from commit "Flow: timing ECO on the routed block by
 threshold-voltage swaps", and ``signoff run signoff/rrb.toml --out
 build/signoff/full1`` ran on it in about 25 minutes.
