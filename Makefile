@@ -24,13 +24,16 @@ help:
 	@echo "make test            the CI run (.ci/run)"
 	@echo "make vectors         regenerate tests/cases from the reference model"
 	@echo "make model           protocol models (outside CI; needs rumur)"
+	@echo "make mutant_proof    equivalence proof of the surviving mutant on ready-queue entry 60"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff         full sign-off from a clean checkout"
+	@echo "make views           views of the routed block for chip integration (views_check_timing, views_check_lef)"
 
 include tools/tools.mk
 include tools/checks.mk
 include tools/eq.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 check-tools:
 	@for tool in signoff verilator yosys openroad klayout $(TOOL_COMMANDS); do \
@@ -42,6 +45,11 @@ vectors:
 
 model:
 	bash formal/run_models.sh $(BUILD)/formal
+
+# The surviving mutant on ready-queue entry 60 is equivalent: proofs, a cover, and two planted faults that must fail
+.PHONY: mutant_proof
+mutant_proof:
+	bash formal/entry60/run.sh $(BUILD)/formal/entry60
 
 test:
 	bash .ci/run
@@ -64,9 +72,15 @@ doc/rrb_layout.png: $(RRB)/final.gds scripts/gds_picture.py
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(RRB)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd png=$@ -rd width=800 > $(RRB)/logs/readme_picture.log 2>&1
 
+# Floorplan picture from the routed DEF of $(RRB): cells coloured by unit, the macros and the CK_CORE trunk
+doc/rrb_floorplan.png: $(RRB)/final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $(RRB)/final.def --platform $(PLATFORM_DIR) --png $@ \
+	    --caption "Routed layout $(RRB)/final.def, made by make $@"
+
 # Full sign-off: the layout from a clean checkout to GDS, the sign-off command, then the project's own checks
+# The run records its figures in runs/signoff.csv, which is committed from the run that the README quotes.
 SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
 signoff: gds
-	signoff run signoff/rrb.toml --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/rrb.toml --record -j 4 --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k check_floorplan clock_report lane_report slvt_share scan_flush xcheck equivalence || status=1; \
 	exit $$status

@@ -75,9 +75,10 @@ proc arrival_figures {pins clock corner} {
     dict create insertion $insertion spread [expr {$high - $low}] mean [expr {$total / $count}] count $count
 }
 
-proc worst_slack {pins delay corner} {
+proc worst_slack {pins delay corner {from {}}} {
+    set start [expr {[llength $from] ? [list -from $from] : {}}]
     sta::redirect_string_begin
-    report_checks -scene $corner -path_delay $delay -to $pins -format slack_only -digits 2
+    report_checks -scene $corner -path_delay $delay {*}$start -to $pins -format slack_only -digits 2
     set text [sta::redirect_string_end]
     set slack ""
     foreach line [split $text "\n"] {
@@ -118,19 +119,31 @@ if {$report_kind eq "clocks"} {
     set out_file $build_dir/reports/clocks.txt
 } else {
     # Per lane: RDCLK insertion, spread at the capture flops, worst setup and hold slack
+    lappend lines "# insertion, spread: RDCLK arrival at the lane's capture_data flops, the larger of SS and FF"
+    lappend lines "# setup, hold: worst slack at the D and SI pins of every RDCLK register of the lane (capture, hold,"
+    lappend lines "#   FIFO entries, write pointer, read pointer synchroniser), from any start point"
+    lappend lines "# phy setup, phy hold: worst slack from the lane's PHY inputs (phy_a_data\[32l+31:32l\] and"
+    lappend lines "#   phy_a_valid\[l\], likewise on B) to the D pins of its capture_data and beat_valid flops"
     lappend lines [format "%-4s %-6s %10s %8s %9s %9s %9s %9s %6s" lane corner insertion spread \
         "setup ss" "hold ss" "setup ff" "hold ff" result]
+    set phy_lines {}
     foreach {side clock} {a RDCLK_A b RDCLK_B} {
         set subchannel_low 1e9
         set subchannel_high -1e9
         # Registers of this clock by lane, with or without escaped brackets in their names
         set capture {}
+        set phy_capture {}
         set lane_cells {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set name [get_full_name $pin]
             if {![regexp "^u_front_${side}\\.g_lane\\\\?\\\[(\\d)\\\\?\\\]\\.u_lane\\.(\\S+)/\\w+\$" $name -> lane leaf]} continue
             dict lappend lane_cells $lane [$pin instance]
             if {[string match capture_* $leaf]} { dict lappend capture $lane $pin }
+            if {[string match capture_data* $leaf] || [string match beat_valid* $leaf]} {
+                foreach input [get_pins -of_objects [$pin instance] -filter "direction==input"] {
+                    if {[get_name $input] eq "D"} { dict lappend phy_capture $lane $input }
+                }
+            }
         }
         for {set lane 0} {$lane < 10} {incr lane} {
             if {![dict exists $capture $lane]} { error "lane $side$lane: no capture flops found" }
@@ -165,11 +178,43 @@ if {$report_kind eq "clocks"} {
             lappend lines [format "%-4s %-6s %10.1f %8.1f %9.1f %9.1f %9.1f %9.1f %6s" "$side$lane" both \
                 $insertion $spread [dict get $slacks slow setup] [dict get $slacks slow hold] \
                 [dict get $slacks fast setup] [dict get $slacks fast hold] $result]
+
+            # PHY window at the capture flops
+            set phy_ports [get_ports [list phy_${side}_valid\[$lane\]]]
+            for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+                lappend phy_ports [get_ports [list phy_${side}_data\[$bit\]]]
+            }
+            set phy_ends [dict get $phy_capture $lane]
+            if {[llength $phy_ports] != 33 || [llength $phy_ends] != 33} {
+                error "lane $side$lane: [llength $phy_ports] PHY inputs, [llength $phy_ends] capture flops, 33 expected"
+            }
+            set phy_slacks {}
+            foreach corner {slow fast} {
+                dict set phy_slacks $corner setup [worst_slack $phy_ends max $corner $phy_ports]
+                dict set phy_slacks $corner hold [worst_slack $phy_ends min $corner $phy_ports]
+            }
+            set phy_result ok
+            foreach corner {slow fast} {
+                foreach check {setup hold} {
+                    if {[dict get $phy_slacks $corner $check] < 0} {
+                        incr failures
+                        set phy_result MISS
+                    }
+                }
+            }
+            lappend phy_lines [format "%-4s %13.1f %13.1f %13.1f %13.1f %6s" "$side$lane" \
+                [dict get $phy_slacks slow setup] [dict get $phy_slacks slow hold] \
+                [dict get $phy_slacks fast setup] [dict get $phy_slacks fast hold] $phy_result]
         }
         set across [expr {$subchannel_high - $subchannel_low}]
         lappend lines [format "subchannel %s: capture arrivals span %.1f ps across the ten lanes at SS %s" \
             $side $across [judge $across $subchannel_skew_limit]]
     }
+
+    # PHY input to capture, by lane
+    lappend lines [format "%-4s %13s %13s %13s %13s %6s" lane "phy setup ss" "phy hold ss" "phy setup ff" \
+        "phy hold ff" result]
+    lappend lines {*}$phy_lines
     set out_file $build_dir/reports/lane_report.txt
 }
 
