@@ -1,4 +1,4 @@
-# Clock trees: a placed SLVT trunk from the corner to the centre, the tree builder below it and on the other clocks
+# Clock trees: a placed SLVT trunk from the corner to the register centroid, the tree builder below it and on the other clocks
 source flow/settings.tcl
 read_corner_libraries
 read_db $build_dir/9_detail_place.odb
@@ -83,10 +83,26 @@ foreach iterm [sinks_of $core_net] {
 }
 puts "CK_CORE: [llength $core_sinks] sinks, [llength $core_gates] clock gates, [llength $core_macros] macros"
 
-# Trunk, corner to centre
+# Trunk end at the centroid of the CK_CORE registers
+# A clock gate counts once for each register behind it, a macro once.
+set weight_total 0
+set weighted_x 0.0
+set weighted_y 0.0
+foreach iterm [concat $core_sinks $core_macros] {
+    set inst [$iterm getInst]
+    set weight 1
+    if {[is_clock_gate $inst]} {
+        set weight [llength [sinks_of [[$inst findITerm GCLK] getNet]]]
+    }
+    lassign [pin_centre $iterm] x y
+    set weighted_x [expr {$weighted_x + $weight * double($x) / $dbu}]
+    set weighted_y [expr {$weighted_y + $weight * double($y) / $dbu}]
+    incr weight_total $weight
+}
+set centre_x [expr {$weighted_x / $weight_total}]
+set centre_y [expr {$weighted_y / $weight_total}]
+puts [format "CK_CORE trunk end at the register centroid (%.1f, %.1f) um, %d registers" $centre_x $centre_y $weight_total]
 set trunk_master BUFx16f_ASAP7_75t_SL
-set centre_x [expr {$core_x + $core_width / 2}]
-set centre_y [expr {$core_y + $core_height / 2}]
 lassign [$core_mux getLocation] mux_x mux_y
 set start_x [expr {double($mux_x) / $dbu}]
 set start_y [expr {double($mux_y) / $dbu}]
@@ -134,6 +150,104 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_wire_rc -clock -layer M5
 build_clock_trees $clock_buffers BUFx24_ASAP7_75t_SL 25
+
+# No buffer between ck_core and its mux
+# The tree builder roots CK_CORE at the port and buffers the 5 um from the pin to the mux, which cost
+# 23 ps at SS in the fourth pass. The port drives the mux directly.
+set mux_input [$core_mux findITerm B]
+set port_net [[$block findBTerm ck_core] getNet]
+while {[set mux_net [$mux_input getNet]] ne $port_net} {
+    set driver ""
+    foreach iterm [$mux_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "ck_core reaches its mux through [expr {$driver eq {} ? {no cell} : [$driver getName]}]"
+    }
+    if {[llength [$mux_net getITerms]] != 2} { error "[$mux_net getName] has other loads than the mux" }
+    set driver_input [[$driver findITerm A] getNet]
+    $core_mux setDoNotTouch 0
+    $mux_input disconnect
+    puts "removed [$driver getName] between ck_core and its mux"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $mux_net
+    $mux_input connect $driver_input
+    $core_mux setDoNotTouch 1
+}
+
+# Large gated groups one level up the tree
+# Below a gate of more than 128 registers the tree builder puts two levels, against one or none below the
+# small gates, and those registers came last (386 ps at SS against a median of 356). Such a gate takes its
+# clock from the input net of the buffer that drove it, about one stage earlier.
+proc registers_below {net} {
+    set count 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+set large_gates {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [registers_below [[$inst findITerm GCLK] getNet]] > 128} {
+        lappend large_gates $inst
+    }
+}
+set raised 0
+set emptied {}
+foreach inst $large_gates {
+    set clock_pin [$inst findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    puts "clock gate [$inst getName] from [$driver getName] up to [$upper_net getName]"
+    lappend emptied $driver
+    incr raised
+}
+foreach driver [lsort -unique $emptied] {
+    set driven_net [[$driver findITerm Y] getNet]
+    if {[llength [$driven_net getITerms]] > 1} continue
+    puts "removed [$driver getName], which drove nothing more"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driven_net
+}
+puts "clock gates raised one level: $raised"
+
+# CK_CORE clock gates in SLVT
+# The tree builder sizes the gates it drives and took LVT cells for some of them; one of those led the
+# latest registers after routing. A gate takes the SLVT cell of its own size, which has the same layout.
+set swapped 0
+set nets [list $core_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[is_clock_gate $inst] && [regexp {_(R|L)$} $master]} {
+            $inst swapMaster [$db findMaster [regsub {_(R|L)$} $master _SL]]
+            incr swapped
+        }
+    }
+}
+puts "CK_CORE clock gates swapped to SLVT: $swapped"
 
 # Macros onto the register tree
 # Each macro clock pin gets a buffer of its own beside the pin, fed from the input net of the nearest ungated

@@ -20,7 +20,7 @@ report_worst_slack -max
 
 # Then setup, hold, slew and load, with the routes of the cells that change
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
-repair_routed 3 3 [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_routed 3 $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     {-bottom_routing_layer M1 -top_routing_layer M7}
 
 # Reports on a fresh extraction at both corners

@@ -12,7 +12,7 @@ source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 set_thread_count 8
 
-repair_routed 0 3 [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_routed 0 $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     {-bottom_routing_layer M1 -top_routing_layer M7}
 
 # Reports on a fresh extraction

@@ -132,3 +132,9 @@ proc route_clock_trunks_high {} {
     keep_nets_on_layers $high $clock_high_layers
     puts "CK_CORE: [llength $high] tree nets over $clock_high_span um on $clock_high_layers"
 }
+
+# Routed ECO
+# Hold is repaired to 8 ps on the routed block: 5 ps for the chip's view of the block's boundary and macro
+# paths, and 3 ps for the difference between our extraction and sign-off's at FF (3 ps of margin here left
+# +0.9 ps in sign-off). The derivation is in the specification's budgets.
+set eco_hold_margin 8
