@@ -103,9 +103,12 @@ $(RRB)/final.gds: $(RRB)/13_final.odb scripts/def_to_gds.py
 # Clock, lane and SLVT checks on the routed design; each fails on a miss
 CHECK_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) RRB_BUILD=$(RRB) openroad -exit -no_splash -threads 4
 
-.PHONY: clock_report lane_report slvt_share
+.PHONY: clock_report lane_report slvt_share clock_paths
 clock_report: $(RRB)/13_final.odb
 	REPORT=clocks $(CHECK_SESSION) scripts/clock_report.tcl
+# CK_CORE clock path to the latest and the earliest register, stage by stage (a report, not a check)
+clock_paths: $(RRB)/13_final.odb
+	$(CHECK_SESSION) scripts/clock_paths.tcl
 lane_report: $(RRB)/13_final.odb
 	REPORT=lanes $(CHECK_SESSION) scripts/clock_report.tcl
 slvt_share: $(RRB)/13_final.odb
