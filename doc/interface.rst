@@ -120,7 +120,7 @@ Port                 Dir  Width  Description
 ``ring_out_data``    out  48     the frame
 ===================  ===  =====  ===========================================
 
-Core clock at the west end of the north edge: ``ck_core`` and ``core_rst_n``.
+Core clock at the north end of the west edge: ``ck_core`` and ``core_rst_n``.
 
 Test, east edge: ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` (32) and
 ``scan_out`` (32). In functional mode ``scan_mode`` and ``scan_en`` are 0 and

@@ -483,34 +483,47 @@ file gives the exact order.
 Clock plan
 ----------
 
-CK_CORE enters at the northwest corner, while most of its sinks sit in the
-south and middle bands. A placed trunk of strong SLVT buffers on M7 and M6,
-with a wide-spacing rule, runs from the clock mux at the corner to the centre of
-the core (159 + 72 = 231 um). A balanced H-tree of four levels then reaches 16
-taps in a 4 x 4 grid, each serving 79.5 x 36 um (79.5 + 36 + 40 + 18 = 174 um
-to a tap). The clock tree builder makes the leaves below each tap, with at most
-the clock gate and one buffer level, because each further level adds 37 to 48
-ps. The macro clock pins hang on the register tree.
+CK_CORE enters at the north end of the west edge. Most of its registers sit
+north of the die's centre (their weighted centroid is at 163, 92 um), with the
+decoders in the south band and the staging registers in the macro channels. The
+clock mux takes ``ck_core`` straight from the pin. A placed trunk of SLVT
+buffers on M6 and M7, with a rule of twice the width and spacing, runs from the
+tree builder's root buffer beside the mux to the register centroid (two spans of
+about 105 um and one of 113 um). The clock tree builder then builds the tree
+below the trunk in SLVT cells, up to six levels deep with the clock gates. The
+eight gates that drive more than 128 registers (the staging read registers, the
+host output queue entries and the error tracker's partial symbols) get two
+levels below them, against one or none below the small gates, so each takes its
+clock one level higher up. Every CK_CORE clock gate is an SLVT cell. The macro
+clock pins hang on the register tree, each with a buffer of its own beside the
+pin.
 
-The worst path is about 450 um through ten stages. The stage budget at the slow
-corner with SLVT cells (estimate) is:
+The stage budget at the slow corner, against the latest register of the
+routed layout (late arrival, ps, ``make clock_paths``):
 
-=====================================  ======  ==========
-Section                                Stages  Budget ps
-=====================================  ======  ==========
-clock mux cell                         1       35
-trunk, corner to centre, 231 um        3       95
-H-tree, centre to tap, 174 um          4       120
-clock gate                             1       35
-leaf buffer and leaf wire              1       45
-total                                  10      330
-limit                                          380
-=====================================  ======  ==========
+=====================================  ======  ==========  ==========
+Section                                Stages  Budget      Routed
+=====================================  ======  ==========  ==========
+clock mux cell                         1       35          23
+trunk, mux to centroid, 324 um         3       95          112
+tree and gates to the register         6       200         235
+total, latest register                 10      330         371
+limit                                          380         377
+=====================================  ======  ==========  ==========
 
-The same path in RVT cells would take about 480 ps, so the trunk, the H-tree
-buffers and the clock gates of CK_CORE are SLVT. They are a few hundred cells,
-well inside the 25% SLVT limit. Skew is held to 60 ps at every corner, and the
-registers on port paths to within 33 ps (5% of the period) of the mean arrival.
+The insertion of 377 ps is that of a macro clock pin, which the limit covers
+too.
+
+We first planned a balanced H-tree from the centre to 16 taps in a 4 x 4 grid
+with the tree builder below each tap. Built that way it took 536 ps, because
+the tree builder then builds each tap and each gated net on its own, neither
+sizing the gates nor balancing the branches against each other. Splitting
+the large gates in the RTL did not route. Both trials are described in the
+fifth pass's run record. The same path in RVT cells would take about 480 ps,
+so the CK_CORE trunk, tree buffers and clock gates are SLVT, a few hundred
+cells, well inside the 25% SLVT limit. Skew is held to 60 ps at every corner,
+and the registers on port paths to within 33 ps (5% of the period) of the
+mean arrival.
 
 Each RDCLK tree starts at its pin in the middle of its ten lanes and reaches
 lanes up to 80 um away. It is balanced across the lanes to at most 25 ps within
@@ -563,6 +576,14 @@ of setup slack and about 400 ps of hold slack.
 Crossings. Every path between clock domains is bounded by a maximum delay of one
 CK_CORE period (666 ps), which keeps the Gray pointers' skew below one
 destination cycle.
+
+Hold margin. Sign-off must leave at least 5 ps of hold at FF in both modes.
+Timing of a block instance at the chip level reads its boundary and macro
+paths a few picoseconds worse than the block alone (other drivers, coupling at
+the pins), so the chip needs that much in hand. Our own extraction of the
+routed block and sign-off's differ by up to 3 ps at FF: a repair to 3 ps left
+0.9 ps in sign-off on the fourth routed pass. The routed ECO therefore repairs
+hold to 5 + 3 = 8 ps in both modes, and setup at SS must still meet after it.
 
 Power plan
 ----------
