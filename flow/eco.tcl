@@ -6,14 +6,42 @@ source flow/settings.tcl
 read_corner_libraries
 read_db $build_dir/12_eco_shift.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_thread_count 8
 
+# The SDC is read on extracted wires, as in the shift-mode ECO, so that the port budgets count from the
+# register that sign-off picks.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Input ports that reach logic directly get a buffer of their own again
+# Repair at global routing had taken out the buffer behind host_ready, and sign-off wants one at each port.
+# Clock pins and the test controls, which are constants here, keep what they drive.
+set block [ord::get_db_block]
+set kept_ports {scan_clk scan_en scan_mode}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend kept_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $kept_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer
+    puts "input [$bterm getName]: [llength $loads] loads now behind a buffer"
+    incr port_buffers
+}
+puts "input ports buffered again: $port_buffers"
+if {$port_buffers} {
+    detailed_placement
+}
+
 # Setup first by threshold-voltage swaps, which keep every footprint and wire. An RVT, LVT and SLVT cell of
 # one size share their layout. The routed repair below found too far a miss to route for (-66 ps at SS).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint
 report_worst_slack -max

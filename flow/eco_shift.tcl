@@ -6,11 +6,16 @@ source flow/settings.tcl
 read_corner_libraries
 read_db $build_dir/12_detail_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/rrb_shift.sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 set_thread_count 8
+
+# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks from the
+# timing at hand. Read after extraction, it is the register that sign-off picks; read before, without
+# wires, it lay about 20 ps off at FF and shift hold missed by 10.7 ps in sign-off (runs/routed-fifth.rst).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc constraints/rrb_shift.sdc
+set_propagated_clock [all_clocks]
 
 repair_routed 0 $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     {-bottom_routing_layer M1 -top_routing_layer M7}
