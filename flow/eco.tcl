@@ -9,8 +9,7 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_thread_count 8
 
-# The SDC is read on extracted wires, as in the shift-mode ECO, so that the port budgets count from the
-# register that sign-off picks.
+# Extraction ahead of the constraints, as in the shift-mode ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -11,8 +11,9 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 set_thread_count 8
 
 # The port budgets count from the register nearest the mean clock arrival, which read_sdc picks from the
-# timing at hand. Read after extraction, it is the register that sign-off picks; read before, without
-# wires, it lay about 20 ps off at FF and shift hold missed by 10.7 ps in sign-off (runs/routed-fifth.rst).
+# timing at hand. The timer sees this extraction only through a SPEF or with -for_timing, so the pick is
+# still made without wires, and one scheduler input misses shift hold at FF in sign-off. With -for_timing
+# the pick matched sign-off's, but the ECO then missed setup by 2.8 ps (runs/routed-fifth.rst).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc constraints/rrb_shift.sdc
 set_propagated_clock [all_clocks]
