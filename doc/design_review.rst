@@ -118,7 +118,8 @@ First review
        and the worst macro input meets hold by 13 ps at FF. In the fourth routed
        pass, with each macro clocked by a buffer of its own, the densest channel
        holds 75% and all hold in ``func`` meets by 3.5 ps at FF
-       (``runs/routed-fourth.rst``)
+       (``runs/routed-fourth.rst``). From the fifth pass the routed ECO repairs
+       hold to 8 ps, so that sign-off leaves at least 5 ps at FF for the chip
    * - R10
      - 29,000 scan flops alone take 10,570 um\ :sup:`2`, which leaves
        0.061 um\ :sup:`2` for each other cell. At a realistic 0.08 to 0.11
@@ -140,7 +141,13 @@ First review
        levels instead of four, and routing adds about 90 ps. Fourth routed pass
        (``runs/routed-fourth.rst``): 406 ps and 44.5 ps at SS, after the macros
        got clock buffers of their own and the clock gates kept their SLVT cells.
-       The spread meets its limit; the insertion is open
+       The spread meets its limit; the insertion is open. Fifth routed pass
+       (``runs/routed-fifth.rst``): 376.6 ps and 55.3 ps at SS, with the pin
+       buffer ahead of the clock mux removed, the trunk ending at the register
+       centroid, the eight gates of over 128 registers one level higher and
+       every CK_CORE gate in SLVT. The planned H-tree to 16 taps gave 536 ps,
+       because the tree builder below listed taps neither sizes the gates nor
+       balances the branches, and gates split in the RTL did not route
 
 The capture point was also corrected. The falling edge of RDCLK sits near the
 middle of the data eye only with the tree's insertion (about 300 ps) added.
