@@ -22,6 +22,8 @@ routed-third (full2)         GDS        +2.2      0         +3.1 FF     0       
                                                             -14.1 shift
 routed-fourth (whole2)       GDS        +4.3      0         +3.5 FF     0             0    68%
                                                             +0.9 shift
+routed-fifth (release)       GDS        +1.7      0         +6.7 FF     0             3 (open) 68%
+                                                            -10.7 shift
 ===========================  =========  ========  ========  ==========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -34,5 +36,8 @@ Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst`
 report excerpts ``signoff-third.txt``, ``lane-report-third.txt``,
 ``clock-report-third.txt``, ``signoff-whole1.txt`` (the first whole run, on
 the third pass), ``signoff-fourth.txt``, ``lane-report-fourth.txt`` and
-``clock-report-fourth.txt``. ``signoff.csv`` holds the figures of the whole
-runs made with ``--record``.
+``clock-report-fourth.txt``, and for the fifth pass ``routed-fifth.rst`` with
+``signoff-fifth.txt``, ``clock-report-fifth.txt``, ``lane-report-fifth.txt``
+and ``views-check-fifth.txt``. ``signoff.csv`` holds the figures of the last
+whole run made with ``--record``. The fifth pass's trials (expA to expG) are
+in its record, not in this table.

@@ -264,7 +264,12 @@ passed). Its own checks then ran and passed: floorplan, clock report
 (``runs/clock-report-fifth.txt``), lane report (``runs/lane-report-fifth.txt``),
 SLVT share (4.85% of 110,448 cells), scan flush, reset check and
 equivalence. The whole sign-off was then run again alone on the same build
-(below).
+(``runs/signoff-fifth.txt``). After 64 minutes it had passed every check but
+slack (open on the two pending shift rows), routing (one Corner_Spacing
+marker on M1, ``net20554``) and drc (three V0.M1.AUX.3 markers), and it was
+stopped unfinished at the end of the session with the clocks and constraint
+checks still running. The routing and DRC markers stand in
+``signoff/pending``.
 
 What stays open
 ---------------
