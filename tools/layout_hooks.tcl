@@ -17,7 +17,11 @@ proc keep_nets_on_layers {nets layers} {
 # Repair on the routed block: each round repairs on extracted parasitics, routes the changed nets again and
 # extracts anew, and a round that loses is undone; four rounds at most. Rerouting late nets on faster layers
 # first (the command's default) had cost 40 ps of setup in one run, so -skip_layers leaves it out.
-proc repair_routed {setup_margin hold_margin extract_args route_args} {
+# With all_gains, a round is routed for any gain (-all_gains), where the default stops a narrow miss once a
+# round gains too little.
+proc repair_routed {setup_margin hold_margin extract_args route_args {gains needed}} {
+    set options {}
+    if {$gains eq "all_gains"} { lappend options -all_gains }
     repair_routed_timing -rounds 4 -skip_layers -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args $extract_args -route_args $route_args
+        -extract_args $extract_args -route_args $route_args {*}$options
 }
