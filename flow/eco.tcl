@@ -4,13 +4,13 @@
 # detailed routes were extracted.
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/12_eco_shift.odb
+read_db $build_dir/12_detail_route.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_thread_count 8
 
-# Extraction ahead of the constraints, as in the shift-mode ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The constraints on extracted wires, so that the port budgets count from sign-off's register
+time_on_extraction func_routed
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
@@ -47,16 +47,13 @@ report_worst_slack -max
 
 # Then setup, hold, slew and load, with the routes of the cells that change
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+# Rounds for any gain: the last one of the fifth pass stopped at -7 ps for too little gain.
 repair_routed 3 $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    {-bottom_routing_layer M1 -top_routing_layer M7}
+    {-bottom_routing_layer M1 -top_routing_layer M7} all_gains
 
 # Reports on a fresh extraction at both corners
 file mkdir $build_dir/eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco/routed.spef
-}
+time_on_extraction func_repaired
 
 # Pins still over the slew limit: their drivers take the SLVT cell of their own size, which keeps the
 # footprint and the wires. Buffers for three such pins did not route in their crowded regions.
@@ -89,5 +86,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# The cells and nets that the shift-mode ECO must leave as they are
+lassign [setup_critical $eco_setup_guard] guarded_cells guarded_nets
+foreach {name list} [list cells $guarded_cells nets $guarded_nets] {
+    set file [open $build_dir/eco/func_critical_$name.txt w]
+    puts $file [join $list "\n"]
+    close $file
+}
+puts "functional setup under $eco_setup_guard ps: [llength $guarded_cells] cells, [llength $guarded_nets] nets"
 
 save_stage 12_eco

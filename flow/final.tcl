@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/12_eco.odb
+read_db $build_dir/12_eco_shift.odb
 
 # Fill
 # Plain fill only, because decap cells placed after routing can break spacing to the wires. Each threshold
@@ -18,14 +18,15 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build_dir/final.v
 
 # Parasitics and timing at both corners
+# The constraints come after the parasitics, so that the port budgets count from sign-off's register.
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
 }
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

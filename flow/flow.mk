@@ -32,7 +32,7 @@ cts: $(RRB)/10_cts.odb
 global_route: $(RRB)/11_global_route.odb
 detail_route: $(RRB)/12_detail_route.odb
 route: detail_route
-eco: $(RRB)/12_eco.odb
+eco: $(RRB)/12_eco_shift.odb
 final: $(RRB)/13_final.odb
 gds: $(RRB)/final.gds
 
@@ -87,13 +87,15 @@ $(RRB)/11_shift_hold.odb: $(RRB)/11_global_route.odb flow/shift_hold.tcl $(LAYOU
 $(RRB)/12_detail_route.odb: $(RRB)/11_shift_hold.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
 
-$(RRB)/12_eco_shift.odb: $(RRB)/12_detail_route.odb flow/eco_shift.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)
-	$(call run_stage,12_eco_shift,$(LAYOUT) flow/eco_shift.tcl)
-
-$(RRB)/12_eco.odb: $(RRB)/12_eco_shift.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+# The functional ECO first, then shift-mode hold, which setup repair in the functional ECO had undone on
+# one scheduler input (runs/routed-sixth.rst)
+$(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,12_eco,$(LAYOUT) flow/eco.tcl)
 
-$(RRB)/13_final.odb: $(RRB)/12_eco.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(RRB)/12_eco_shift.odb: $(RRB)/12_eco.odb flow/eco_shift.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC) $(FUNC_SDC)
+	$(call run_stage,12_eco_shift,$(LAYOUT) flow/eco_shift.tcl)
+
+$(RRB)/13_final.odb: $(RRB)/12_eco_shift.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,13_final,$(LAYOUT) flow/final.tcl)
 
 # GDS: the routed DEF with the cells' own layouts, streamed by KLayout with the platform's layer map

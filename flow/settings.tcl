@@ -138,3 +138,52 @@ proc route_clock_trunks_high {} {
 # paths, and 3 ps for the difference between our extraction and sign-off's at FF (3 ps of margin here left
 # +0.9 ps in sign-off). The derivation is in the specification's budgets.
 set eco_hold_margin 8
+
+# Cells and nets that the shift-mode ECO leaves as they are: those on functional paths with under this setup
+# slack (ps, either corner) after the functional ECO. Its hold repair had taken a port buffer of one scheduler input
+# back to the smallest size, which gave -37 ps of functional setup at SS (runs/routed-sixth.rst).
+set eco_setup_guard 20.0
+
+# Cells and nets on functional paths with under $limit ps of setup slack in the timing at hand: the cells
+# whose output has that slack, with their output nets, and the nets of input ports that have it
+proc setup_critical {limit} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isFiller]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < $limit} {
+                lappend cells [$inst getName]
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    foreach port [all_inputs] {
+        set slack [get_property $port slack_max]
+        if {$slack eq "INF" || $slack >= $limit} continue
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [[$bterm getNet] getName] }
+    }
+    return [list [lsort -unique $cells] [lsort -unique $nets]]
+}
+
+# Timing on the routed wires before the constraints are read
+# The port budgets count from the register nearest the mean clock arrival, which read_sdc picks from the
+# timing at hand, as sign-off does on its extraction. Without wires the pick was another register, and the
+# ECO then saw shift hold at FF 19 ps better and setup at SS 9 ps worse than sign-off (runs/routed-sixth.rst).
+# The timer takes an extraction through a SPEF, read here for both corners (the kit has one RC set).
+proc time_on_extraction {name} {
+    global build_dir platform_dir
+    file mkdir $build_dir/eco
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/eco/$name.spef
+    }
+}
