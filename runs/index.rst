@@ -24,6 +24,8 @@ routed-fourth (whole2)       GDS        +4.3      0         +3.5 FF     0       
                                                             +0.9 shift
 routed-fifth (release)       GDS        +1.7      0         +6.7 FF     0             3 (open) 68%
                                                             -10.7 shift
+routed-sixth (expH3)         GDS        +0.9      0         +7.9 FF     0             3 (open) 68%
+                                                            +7.9 shift
 ===========================  =========  ========  ========  ==========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -38,6 +40,8 @@ report excerpts ``signoff-third.txt``, ``lane-report-third.txt``,
 the third pass), ``signoff-fourth.txt``, ``lane-report-fourth.txt`` and
 ``clock-report-fourth.txt``, and for the fifth pass ``routed-fifth.rst`` with
 ``signoff-fifth.txt``, ``clock-report-fifth.txt``, ``lane-report-fifth.txt``
-and ``views-check-fifth.txt``. ``signoff.csv`` holds the figures of the last
+and ``views-check-fifth.txt``; for the sixth pass ``routed-sixth.rst`` with
+``signoff-sixth.txt`` (sign-off checks by group, not a whole run) and
+``clock-report-sixth.txt``. ``signoff.csv`` holds the figures of the last
 whole run made with ``--record``. The fifth pass's trials (expA to expG) are
 in its record, not in this table.
