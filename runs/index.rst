@@ -8,30 +8,31 @@ The core was 320.5 x 145.5 um (46,649 um2) up to placed-exact-readies and is
 counts cells, taps and macros after repair; it starts at 62% after the scan
 swap.
 
-===========================  =========  ========  ========  ==========  ============  ===  =====
-Run                          Stage      WNS (ps)  TNS (ns)  Hold (ps)   Overflow      DRC  Util.
-===========================  =========  ========  ========  ==========  ============  ===  =====
-placed-first, old pin order  placement  n/a       -6.37     n/a         n/a           n/a  n/a
-placed-first                 placement  -37.0     -16.6     +11.2 SS    0 (trial GR)  n/a  64%
-routed-first                 GDS        +86       0         +2.9 FF     0             28   68%
+===========================  =========  ========  ========  ===========  ============  ===  =====
+Run                          Stage      WNS (ps)  TNS (ns)  Hold (ps)    Overflow      DRC  Util.
+===========================  =========  ========  ========  ===========  ============  ===  =====
+placed-first, old pin order  placement  n/a       -6.37     n/a          n/a           n/a  n/a
+placed-first                 placement  -37.0     -16.6     +11.2 SS     0 (trial GR)  n/a  64%
+routed-first                 GDS        +86       0         +2.9 FF      0             28   68%
                                                             -374 shift
-placed-exact-readies         placement  -147.3    -17.0     n/a         n/a           n/a  65%
-late-select readies          placement  -17.7     -11.5     n/a         n/a           n/a  64%
-routed-second (full1)        GDS        +3.6      0         -75 shift   0             245  69%
-routed-third (full2)         GDS        +2.2      0         +3.1 FF     0             1    69%
+placed-exact-readies         placement  -147.3    -17.0     n/a          n/a           n/a  65%
+late-select readies          placement  -17.7     -11.5     n/a          n/a           n/a  64%
+routed-second (full1)        GDS        +3.6      0         -75 shift    0             245  69%
+routed-third (full2)         GDS        +2.2      0         +3.1 FF      0             1    69%
                                                             -14.1 shift
-routed-fourth (whole2)       GDS        +4.3      0         +3.5 FF     0             0    68%
+routed-fourth (whole2)       GDS        +4.3      0         +3.5 FF      0             0    68%
                                                             +0.9 shift
-routed-fifth (release)       GDS        +1.7      0         +6.7 FF     0             3 (open) 68%
+routed-fifth (release)       GDS        +1.7      0         +6.7 FF      0             3    68%
                                                             -10.7 shift
-routed-sixth (expH3)         GDS        +0.9      0         +7.9 FF     0             3 (open) 68%
+routed-sixth (expH3)         GDS        +0.9      0         +7.9 FF      0             3    68%
                                                             +7.9 shift
-===========================  =========  ========  ========  ==========  ============  ===  =====
+===========================  =========  ========  ========  ===========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
 path is an RDCLK capture flop with ideal clocks, and CK_CORE meets by 17 ps.
 DRC counts the deck's markers in judged rules from routed-second on (the
-router's own checker finds none in either run).
+router's own checker finds none in either run); the three of routed-fifth and
+routed-sixth stand open in ``signoff/pending``.
 
 Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst``,
 ``routed-second.rst``, ``routed-third.rst``, ``routed-fourth.rst``, with the
