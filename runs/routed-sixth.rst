@@ -124,3 +124,16 @@ that kept the detailed router off M1 (``-bottom_routing_layer M2`` in the
 detailed route and both ECOs, from the release's ``11_shift_hold.odb``) left
 2,799 violations after seven rounds, and the extraction refused the result
 (1,089 faults). It was not taken.
+
+Rerouting the three nets (expJ)
+-------------------------------
+
+A scratch trial on expH3's ``12_eco_shift.odb`` took the wires off the input
+nets of the three cells under the markers (``remap18975``, ``remap19395``,
+``_106668_``: ten nets), routed them again (incremental global route, then
+detailed route on M1 to M7) and streamed the result; the shapes around each
+marker were then listed from the GDS (not a DRC run). At (112.51, 42.52) the
+M1 piece over the V0 was gone; at (88.32, 69.25) the router drew the same
+jumper across the A1 stub again, and at (224.40, 21.46) an M1 piece still
+covers the V0 on one side. Rerouting alone does not mend the rule; the
+script is not part of the flow.
