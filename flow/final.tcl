@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/12_eco_shift.odb
+read_db $build_dir/12_eco_drc.odb
 
 # Fill
 # Plain fill only, because decap cells placed after routing can break spacing to the wires. Each threshold

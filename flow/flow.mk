@@ -32,7 +32,7 @@ cts: $(RRB)/10_cts.odb
 global_route: $(RRB)/11_global_route.odb
 detail_route: $(RRB)/12_detail_route.odb
 route: detail_route
-eco: $(RRB)/12_eco_shift.odb
+eco: $(RRB)/12_eco_drc.odb
 final: $(RRB)/13_final.odb
 gds: $(RRB)/final.gds
 
@@ -95,7 +95,11 @@ $(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(
 $(RRB)/12_eco_shift.odb: $(RRB)/12_eco.odb flow/eco_shift.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC) $(FUNC_SDC)
 	$(call run_stage,12_eco_shift,$(LAYOUT) flow/eco_shift.tcl)
 
-$(RRB)/13_final.odb: $(RRB)/12_eco_shift.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+# The sign-off DRC markers that the router cannot see (flow/drc_marks.txt)
+$(RRB)/12_eco_drc.odb: $(RRB)/12_eco_shift.odb flow/eco_drc.tcl flow/drc_marks.txt $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,12_eco_drc,$(LAYOUT) flow/eco_drc.tcl)
+
+$(RRB)/13_final.odb: $(RRB)/12_eco_drc.odb flow/final.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,13_final,$(LAYOUT) flow/final.tcl)
 
 # GDS: the routed DEF with the cells' own layouts, streamed by KLayout with the platform's layer map
