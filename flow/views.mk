@@ -16,7 +16,8 @@ VIEW_FILES := $(VIEWS)/rrb.gds $(VIEWS)/rrb.lef $(VIEW_MODELS) $(VIEWS)/rrb.v $(
               $(VIEWS)/rrb.spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/rrb_$(mode).sdc) $(VIEWS)/pin_order.txt \
               $(VIEWS)/lane_report.txt
 VIEW_CHECK_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-.SECONDARY: $(foreach run,$(VIEW_CHECK_RUNS),$(VIEW_CHECK)/$(run).sdc)
+.SECONDARY: $(foreach run,$(VIEW_CHECK_RUNS),$(VIEW_CHECK)/$(run).sdc $(VIEW_CHECK)/block_$(run).txt \
+                $(VIEW_CHECK)/through_$(run).txt $(VIEW_WORK)/raw_$(run).lib $(VIEW_WORK)/abstract_raw_$(run).txt)
 
 .PHONY: views views_check_timing views_check_timing_bad views_check_lef views_check_lef_bad
 
@@ -84,10 +85,24 @@ $(VIEW_WORK)/$(1).sdc: constraints/rrb_$(1).sdc views/sdc.py
 	$(PYTHON) views/sdc.py runtime $$< $$@
 
 # One corner a session: with several loaded, the fast abstract gets the slow clock-to-output.
-$(VIEWS)/rrb_$(1)_%.lib $(VIEW_WORK)/$(1)_%.means: $(ROUTED) $(RRB)/final.spef $(VIEW_WORK)/$(1).sdc \
+$(VIEW_WORK)/raw_$(1)_%.lib $(VIEW_WORK)/$(1)_%.means: $(ROUTED) $(RRB)/final.spef $(VIEW_WORK)/$(1).sdc \
         views/timing_model.tcl $(VIEW_SESSION)
-	$$(call view_session,$(VIEWS)/logs,rrb_$(1)_$$*,MODE=$(1) CORNER=$$* SDC=$(VIEW_WORK)/$(1).sdc \
-	    MODEL=$(VIEWS)/rrb_$(1)_$$*.lib MEANS=$(VIEW_WORK)/$(1)_$$*.means $(LAYOUT) views/timing_model.tcl)
+	$$(call view_session,$(VIEWS)/logs,raw_$(1)_$$*,MODE=$(1) CORNER=$$* SDC=$(VIEW_WORK)/$(1).sdc \
+	    MODEL=$(VIEW_WORK)/raw_$(1)_$$*.lib MEANS=$(VIEW_WORK)/$(1)_$$*.means $(LAYOUT) views/timing_model.tcl)
+
+# The writer leaves out paths through a cell arc from one output to another: the raw abstract in its wrapper,
+# and the block's slack through those arcs, give the amount by which views/correct_model.py raises an input's
+# constraint tables.
+$(VIEW_WORK)/abstract_raw_$(1)_%.txt: $(VIEW_WORK)/raw_$(1)_%.lib $(VIEWS)/rrb.lef $(VIEW_CHECK)/wrapper.v \
+        $(VIEW_CHECK)/$(1)_%.sdc views/port_timing.tcl $(VIEW_SESSION)
+	$$(call view_session,$(VIEWS)/logs,abstract_raw_$(1)_$$*,TARGET=abstract CORNER=$$* \
+	    SDC=$(VIEW_CHECK)/$(1)_$$*.sdc MODEL=$$< LEF=$(VIEWS)/rrb.lef WRAPPER=$(VIEW_CHECK)/wrapper.v TABLE=$$@ \
+	    $(LAYOUT) views/port_timing.tcl)
+
+$(VIEWS)/rrb_$(1)_%.lib: $(VIEW_WORK)/raw_$(1)_%.lib $(VIEW_CHECK)/through_$(1)_%.txt \
+        $(VIEW_WORK)/abstract_raw_$(1)_%.txt views/correct_model.py
+	$(PYTHON) views/correct_model.py $$< $(VIEW_CHECK)/through_$(1)_$$*.txt $(VIEW_WORK)/abstract_raw_$(1)_$$*.txt \
+	    $$@ --report $(VIEW_WORK)/corrections_$(1)_$$*.txt
 
 $(VIEWS)/rrb_$(1).sdc: constraints/rrb_$(1).sdc views/sdc.py \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)_$(corner).means)
@@ -99,10 +114,10 @@ $(VIEW_CHECK)/$(1)_%.sdc: constraints/rrb_$(1).sdc views/sdc.py $(VIEW_WORK)/$(1
 	@mkdir -p $(VIEW_CHECK)
 	$(PYTHON) views/sdc.py check $$< $$@ --layout $(RRB) --corner $$* --means $$*=$(VIEW_WORK)/$(1)_$$*.means
 
-$(VIEW_CHECK)/block_$(1)_%.txt: $(ROUTED) $(RRB)/final.spef $(VIEW_CHECK)/$(1)_%.sdc views/port_timing.tcl \
-        $(VIEW_SESSION)
+$(VIEW_CHECK)/block_$(1)_%.txt $(VIEW_CHECK)/through_$(1)_%.txt: $(ROUTED) $(RRB)/final.spef $(VIEW_CHECK)/$(1)_%.sdc \
+        views/port_timing.tcl $(VIEW_SESSION)
 	$$(call view_session,$(VIEW_CHECK)/logs,block_$(1)_$$*,TARGET=block CORNER=$$* SDC=$(VIEW_CHECK)/$(1)_$$*.sdc \
-	    TABLE=$$@ $(LAYOUT) views/port_timing.tcl)
+	    TABLE=$(VIEW_CHECK)/block_$(1)_$$*.txt THROUGH=$(VIEW_CHECK)/through_$(1)_$$*.txt $(LAYOUT) views/port_timing.tcl)
 
 $(VIEW_CHECK)/abstract_$(1)_%.txt: $(VIEWS)/rrb_$(1)_%.lib $(VIEWS)/rrb.lef $(VIEW_CHECK)/wrapper.v \
         $(VIEW_CHECK)/$(1)_%.sdc views/port_timing.tcl $(VIEW_SESSION)
