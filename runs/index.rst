@@ -26,13 +26,15 @@ routed-fifth (release)       GDS        +1.7      0         +6.7 FF      0      
                                                             -10.7 shift
 routed-sixth (expH3)         GDS        +0.9      0         +7.9 FF      0             3    68%
                                                             +7.9 shift
+routed-seventh (expK)        GDS        +0.9      0         +7.9 FF      0             0    68%
+                                                            +7.9 shift
 ===========================  =========  ========  ========  ===========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
 path is an RDCLK capture flop with ideal clocks, and CK_CORE meets by 17 ps.
 DRC counts the deck's markers in judged rules from routed-second on (the
 router's own checker finds none in either run); the three of routed-fifth and
-routed-sixth stand open in ``signoff/pending``.
+routed-sixth were mended by the DRC ECO of routed-seventh.
 
 Records: ``placed-first.rst``, ``routed-first.rst``, ``placed-exact-readies.rst``,
 ``routed-second.rst``, ``routed-third.rst``, ``routed-fourth.rst``, with the
@@ -43,6 +45,8 @@ the third pass), ``signoff-fourth.txt``, ``lane-report-fourth.txt`` and
 ``signoff-fifth.txt``, ``clock-report-fifth.txt``, ``lane-report-fifth.txt``
 and ``views-check-fifth.txt``; for the sixth pass ``routed-sixth.rst`` with
 ``signoff-sixth.txt`` (sign-off checks by group, not a whole run) and
-``clock-report-sixth.txt``. ``signoff.csv`` holds the figures of the last
+``clock-report-sixth.txt``; for the seventh pass ``routed-seventh.rst`` (the
+DRC ECO) and ``views-seventh.rst`` (the abstract writer's missed paths), with
+the whole run's excerpt ``signoff-seventh.txt``. ``signoff.csv`` holds the figures of the last
 whole run made with ``--record``. The fifth pass's trials (expA to expG) are
 in its record, not in this table.
