@@ -414,7 +414,8 @@ Hand-off
 --------
 
 The views come from the release 1.1 layout (``make signoff`` on commit
-646dc9a) with the view scripts of commit 8d0a300, tagged ``v1.1``. ``make
+646dc9a) with the view scripts of commit 8d0a300; release 1.1 is tagged
+``v1.1``. ``make
 views`` writes them into ``build/views``, after ``make gds`` and ``make
 lane_report``. Both own checks of the views passed on them
 (``runs/views-check-seventh.txt``): the Liberty abstracts against the block's
