@@ -455,7 +455,8 @@ File                     Contents
 =======================  ====================================================
 
 The block is signed off: the release 1.1 run gave SIGNOFF PASS with an empty
-pending list. What the chip should know:
+pending list, and so did a run with the release bars on the same build
+(``runs/signoff-release-1.1.txt``). What the chip should know:
 
 * Hold at FF is +7.9 ps in both modes, which leaves the 5 ps that the
   specification keeps for the chip's own reading of the block's paths.

@@ -47,6 +47,6 @@ and ``views-check-fifth.txt``; for the sixth pass ``routed-sixth.rst`` with
 ``signoff-sixth.txt`` (sign-off checks by group, not a whole run) and
 ``clock-report-sixth.txt``; for the seventh pass ``routed-seventh.rst`` (the
 DRC ECO) and ``views-seventh.rst`` (the abstract writer's missed paths), with
-the whole run's excerpt ``signoff-seventh.txt``. ``signoff.csv`` holds the figures of the last
+the whole run's excerpt ``signoff-seventh.txt`` and the release-bar run's ``signoff-release-1.1.txt``. ``signoff.csv`` holds the figures of the last
 whole run made with ``--record``. The fifth pass's trials (expA to expG) are
 in its record, not in this table.
