@@ -28,6 +28,8 @@ read_lef $platform/lef/fakeram7_128x64.lef
 set_dont_use {DFFHQx4_* DFFLQx4_* ASYNC_DFFH* DFFASRHQN* DHLx* DLLx* SDF*}
 # The smallest drive strengths crowd the pins of the lower layers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# FAx1 has a timing arc from CON to SN, an output to an output, which sign-off's timer drops.
+set_dont_use {FAx1_ASAP7*}
 
 # Registers and clock gates
 set_register_policy keep
