@@ -27,6 +27,8 @@ help:
 	@echo "make mutant_proof    equivalence proof of the surviving mutant on ready-queue entry 60"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff         full sign-off from a clean checkout"
+	@echo "make check_outline   die and pins against release 1.1 (check_outline_bad must fail)"
+	@echo "make check_cell_arcs no cell with an output-to-output arc (check_cell_arcs_bad must fail)"
 	@echo "make views           views of the routed block for chip integration (views_check_timing, views_check_lef)"
 
 include tools/tools.mk
@@ -34,6 +36,7 @@ include tools/checks.mk
 include tools/eq.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/own_checks.mk
 
 check-tools:
 	@for tool in signoff verilator yosys openroad klayout $(TOOL_COMMANDS); do \
@@ -82,5 +85,6 @@ doc/rrb_floorplan.png: $(RRB)/final.def scripts/floorplan_picture.py
 SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
 signoff: gds
 	signoff run signoff/rrb.toml --record -j 4 --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k check_floorplan clock_report lane_report slvt_share scan_flush xcheck equivalence || status=1; \
+	$(MAKE) -k check_floorplan check_outline check_cell_arcs clock_report lane_report slvt_share scan_flush xcheck \
+	    equivalence || status=1; \
 	exit $$status
