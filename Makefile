@@ -29,6 +29,7 @@ help:
 	@echo "make signoff         full sign-off from a clean checkout"
 	@echo "make check_outline   die and pins against release 1.1 (check_outline_bad must fail)"
 	@echo "make check_cell_arcs no cell with an output-to-output arc (check_cell_arcs_bad must fail)"
+	@echo "make cell_report     cells by kind and unit, with sign-off's power by kind (cell_report_bad must fail)"
 	@echo "make views           views of the routed block for chip integration (views_check_timing, views_check_lef)"
 
 include tools/tools.mk
@@ -37,6 +38,7 @@ include tools/eq.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/own_checks.mk
+-include flow/cell_report.mk
 
 check-tools:
 	@for tool in signoff verilator yosys openroad klayout $(TOOL_COMMANDS); do \
@@ -86,5 +88,5 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/rrb
 signoff: gds
 	signoff run signoff/rrb.toml --record -j 4 --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k check_floorplan check_outline check_cell_arcs clock_report lane_report slvt_share scan_flush xcheck \
-	    equivalence || status=1; \
+	    equivalence cell_report cell_report_bad || status=1; \
 	exit $$status
