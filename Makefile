@@ -24,6 +24,7 @@ help:
 	@echo "make test            the CI run (.ci/run)"
 	@echo "make vectors         regenerate tests/cases from the reference model"
 	@echo "make model           protocol models (outside CI; needs rumur)"
+	@echo "make shift_d_proof   proof that no scan flop samples D in shift (shift_d_proof_bad must fail)"
 	@echo "make mutant_proof    equivalence proof of the surviving mutant on ready-queue entry 60"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff         full sign-off from a clean checkout"
@@ -39,6 +40,7 @@ include tools/eq.mk
 -include flow/views.mk
 -include flow/own_checks.mk
 -include flow/cell_report.mk
+-include formal/shift_d/shift_d.mk
 
 check-tools:
 	@for tool in signoff verilator yosys openroad klayout $(TOOL_COMMANDS); do \

@@ -46,3 +46,15 @@ set_input_delay {*}$scan_reference -max 2000 $timed_inputs
 set_input_delay {*}$scan_reference -min 0 $timed_inputs
 set_output_delay {*}$scan_reference -max 2000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
+
+# Functional crossings while the chains shift
+# With scan_en high every scan flop takes SI, so no D pin is sampled in shift. The functional crossings run
+# between clock trees that all carry SCAN_CLK here, and their skew asked for about 5,600 hold buffers on
+# the D pins behind them (release 1.1). Their hold is false in shift. The scan paths, which stay inside one
+# tree, keep theirs. The proof is make shift_d_proof.
+set crossing_sources [get_cells {u_front_?.g_lane*.u_lane.g_entry*.stored* u_front_?.g_lane*.u_lane.entry_flags*
+                                 u_front_?.g_lane*.u_lane.read_gray* u_front_?.g_lane*.u_lane.write_gray*
+                                 u_front_?.write_busy* u_core_rst_sync.second_stage* u_ring_node.held_*
+                                 u_ring_node.read_data* u_ring_node.request* u_ring_node.acknowledge*
+                                 u_ring_node.overrun_*}]
+set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [all_registers] -filter {lib_pin_name == D}]
