@@ -28,18 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-foreach lib [$db getLibs] {
-    set site_object [$lib findSite $site]
-    if {$site_object ne "NULL"} break
-}
-set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilisation %.2f%%" \
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, starting utilisation %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -63,9 +63,10 @@ proc save_stage {name} {
 }
 
 # Floorplan
-set start_utilisation 0.62
-set aspect_ratio 2.2
-# 8 rows, which is also a whole number of sites and of M4 tracks
+# The outline is release 1.1's, which the chip places against the PHY. The margin is 8 rows, also a whole number
+# of sites and of M4 tracks.
+set die_width 329.076
+set die_height 152.010
 set core_margin 2.16
 
 # Scan flops

@@ -172,9 +172,11 @@ def core_box(rows):
 
 
 def check_utilisation(report, layout, sizes, settings, row_height):
-    planned = float(settings.get("start_utilisation", "nan"))
-    report.check("planned utilisation", abs(planned - PLAN_UTILISATION) < 1e-9,
-                 f"start_utilisation {planned} in the settings, {PLAN_UTILISATION} in the plan")
+    x0, y0, x1, y1 = layout["die"]
+    width, height = x1 - x0, y1 - y0
+    planned = (float(settings.get("die_width", "nan")), float(settings.get("die_height", "nan")))
+    report.check("fixed outline", abs(width - planned[0]) < 1e-6 and abs(height - planned[1]) < 1e-6,
+                 f"die {width:.3f} x {height:.3f} um, settings {planned[0]:.3f} x {planned[1]:.3f} um")
     x0, y0, x1, y1 = core_box(layout["rows"])
     core_area = (x1 - x0) * (y1 + row_height - y0)
     cell_area = 0.0
@@ -189,7 +191,8 @@ def check_utilisation(report, layout, sizes, settings, row_height):
         raise Unreadable(f"no LEF size for {sorted(missing)[:5]}")
     measured = cell_area / core_area
     report.check("starting utilisation", abs(measured - PLAN_UTILISATION) <= UTILISATION_TOLERANCE,
-                 f"{100 * measured:.2f}% of {core_area:.0f} um2 after the scan swap, plan 62% within a point")
+                 f"{100 * measured:.2f}% of {core_area:.0f} um2 after the scan swap, plan 62% within a point "
+                 "on the fixed outline")
 
 
 def check_macros(report, layout, sizes, settings, site_width, row_height, master_name):
