@@ -103,6 +103,11 @@ set clock_layers M4-M7
 # estimated on M4 and M5. M6 and M7 have about 0.6 times their resistance per micron. Leaf nets, which end on
 # registers, keep the clock layers.
 set clock_high_layers M6-M7
+set scan_en_leaf_square 9.0
+set scan_en_leaf_sinks 64
+set scan_en_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_en_branch_square 40.0
+set scan_en_branch_buffer BUFx8_ASAP7_75t_R
 set clock_high_span 60.0
 proc route_clock_trunks_high {} {
     global clock_high_layers clock_high_span
