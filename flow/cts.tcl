@@ -35,8 +35,9 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The spare clock gate has its clock pin tied low, and is no part of any tree.
 proc is_clock_gate {inst} {
-    string match ICG* [[$inst getMaster] getName]
+    expr {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 # One placed clock buffer, legalised later; returns the net it drives

@@ -13,7 +13,7 @@ define run_stage
 	    || { tail -30 $(RRB)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan_swap pins macros taps pdn global_place scan_stitch detail_place place picture check_floorplan
+.PHONY: synth floorplan scan_swap pins macros taps pdn spares spare_plan global_place scan_stitch detail_place place picture check_floorplan
 .PHONY: cts global_route detail_route route eco final gds
 
 synth: $(RRB)/synth/rrb.v
@@ -23,6 +23,7 @@ pins: $(RRB)/3_pins.odb
 macros: $(RRB)/4_macros.odb
 taps: $(RRB)/5_taps.odb
 pdn: $(RRB)/6_pdn.odb
+spares: $(RRB)/6_spares.odb
 global_place: $(RRB)/7_global_place.odb
 scan_stitch: $(RRB)/8_scan_stitch.odb
 detail_place: $(RRB)/9_detail_place.odb
@@ -57,10 +58,19 @@ $(RRB)/5_taps.odb: $(RRB)/4_macros.odb flow/taps.tcl $(LAYOUT_SETTINGS)
 $(RRB)/6_pdn.odb: $(RRB)/5_taps.odb flow/pdn.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,6_pdn,$(LAYOUT) flow/pdn.tcl)
 
-$(RRB)/7_global_place.odb: $(RRB)/6_pdn.odb flow/place.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+# Spare-cell groups, fixed before placement so that placement, the clock tree and repair see them
+$(RRB)/6_spares.odb: $(RRB)/6_pdn.odb flow/spares.tcl flow/spare_cells.txt $(LAYOUT_SETTINGS)
+	$(call run_stage,6_spares,$(LAYOUT) flow/spares.tcl)
+
+# The spare plan is committed; it is made again only by hand, from release 1.1's placed layout
+SPARE_SOURCE ?= $(RRB)/9_detail_place.odb
+spare_plan:
+	env SPARE_SOURCE=$(SPARE_SOURCE) $(LAYOUT) scripts/spare_plan.tcl
+
+$(RRB)/7_global_place.odb: $(RRB)/6_spares.odb flow/place.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,7_global_place,$(LAYOUT) flow/place.tcl)
 
-$(RRB)/8_scan_stitch.odb: $(RRB)/7_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+$(RRB)/8_scan_stitch.odb: $(RRB)/7_global_place.odb flow/scan_stitch.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,8_scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
 
 $(RRB)/9_detail_place.odb: $(RRB)/8_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)

@@ -1,7 +1,7 @@
 # Global placement, timing-driven under the functional constraints
 source flow/settings.tcl
 read_libraries
-read_db $build_dir/6_pdn.odb
+read_db $build_dir/6_spares.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,47 +6,7 @@ read_db $build_dir/7_global_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc driver_of {net} {
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
-    }
-    return ""
-}
-
-proc is_passing {master_name} {
-    regexp {^(BUF|INV|CKINV|HB)} $master_name
-}
-
-# Clock domain of a clock pin: back through buffers, inverters and clock gates to a clock mux or a port
-proc clock_domain {iterm} {
-    set inverted 0
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq ""} { return "" }
-        if {[string match "*dbBTerm*" $driver]} {
-            return [list [$driver getName] $inverted]
-        }
-        set inst [$driver getInst]
-        set name [[$inst getMaster] getName]
-        if {[regexp {u_(\w+)_mux[./]} [$inst getName] -> clock]} {
-            return [list [string toupper $clock] $inverted]
-        }
-        if {[string match ICG* $name]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[is_passing $name]} {
-            if {[string match *INV* $name]} { set inverted [expr {!$inverted}] }
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+source flow/clock_domains.tcl
 
 # Scan flops
 set flops {}
@@ -226,7 +186,7 @@ while {$removed} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
         }
-        if {!$used && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+        if {!$used && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             odb::dbInst_destroy $inst
             set removed 1
         }

@@ -88,7 +88,8 @@ set tap_distance 24
 
 # Placement
 set place_density 0.72
-set dont_use_cells {DFFHQx4_* DFFLQx4_* ASYNC_DFFH* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+# FAx1 is left out for its output-to-output arc, as in synthesis.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* ASYNC_DFFH* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # Scan chains
 set scan_chains 32
