@@ -173,7 +173,68 @@ foreach entry [lsort -index 0 $chains] {
 }
 close $report
 
-# Tie-off cells left without loads
+# Scan enable tree
+# Left to repair, scan_en became a chain of small buffers fourteen levels deep, 1,676 cells in all (release
+# 1.1). It gets a planned tree instead: a leaf buffer for each square of scan_en_leaf_square um (split where it
+# holds more than scan_en_leaf_sinks scan enables), a branch buffer for each square of scan_en_branch_square um
+# that holds leaves, and the port drives the branches.
+proc enable_level {sinks square limit master_name prefix} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [$db findMaster $master_name]
+    set groups {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        dict lappend groups [list [expr {int($x / ($square * $dbu))}] [expr {int($y / ($square * $dbu))}]] $sink
+    }
+    set inputs {}
+    set index 0
+    foreach key [lsort [dict keys $groups]] {
+        set members [lsort -integer -index 1 [dict get $groups $key]]
+        set size [llength $members]
+        set parts [expr {int(ceil(double($size) / $limit))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set chunk [lrange $members [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach member $chunk {
+                incr sum_x [lindex $member 1]
+                incr sum_y [lindex $member 2]
+            }
+            set x [expr {$sum_x / [llength $chunk]}]
+            set y [expr {$sum_y / [llength $chunk]}]
+            set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+            set net [odb::dbNet_create $block ${prefix}_net_$index]
+            foreach member $chunk {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend inputs [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+    }
+    return $inputs
+}
+set enable_sinks {}
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend enable_sinks [list $iterm $x $y]
+}
+set leaves [enable_level $enable_sinks $scan_en_leaf_square $scan_en_leaf_sinks $scan_en_leaf_buffer scan_en_leaf]
+set branches [enable_level $leaves $scan_en_branch_square 1000000 $scan_en_branch_buffer scan_en_branch]
+foreach branch $branches {
+    [lindex $branch 0] connect $scan_enable
+}
+global_connect
+puts "scan enable tree: [llength $enable_sinks] sinks, [llength $leaves] leaves, [llength $branches] branches"
+
+# Tie-off cells left without loads, spare cells apart
 set removed 1
 while {$removed} {
     set removed 0

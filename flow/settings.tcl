@@ -86,6 +86,16 @@ set macro_halo 0.5
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 24
 
+# Spare cells
+# One group per register band (scripts/spare_plan.tcl), about 1% of the cells in all. Every input is tied low and
+# every output is open, but the flops, which the scan chains and the clock tree take.
+set spare_window_x 27.063
+set spare_window_y 13.5
+set spare_min_registers 100
+set spare_macro_margin 3.0
+set spare_mix {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AOI21x1 1 OAI21x1 1 ICGx1 1 SDFHx1 2}
+set spare_tie TIELOx1
+
 # Placement
 set place_density 0.72
 # FAx1 is left out for its output-to-output arc, as in synthesis.
@@ -93,6 +103,11 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* ASYNC_DFFH* DFFASRHQN* DHLx* DLLx* *x1p*
 
 # Scan chains
 set scan_chains 32
+set scan_en_leaf_square 9.0
+set scan_en_leaf_sinks 64
+set scan_en_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_en_branch_square 40.0
+set scan_en_branch_buffer BUFx8_ASAP7_75t_R
 set async_inputs {core_rst_n rdclk_a_rst_n rdclk_b_rst_n ring_rst_n}
 
 # Routing
@@ -104,11 +119,6 @@ set clock_layers M4-M7
 # estimated on M4 and M5. M6 and M7 have about 0.6 times their resistance per micron. Leaf nets, which end on
 # registers, keep the clock layers.
 set clock_high_layers M6-M7
-set scan_en_leaf_square 9.0
-set scan_en_leaf_sinks 64
-set scan_en_leaf_buffer BUFx4_ASAP7_75t_R
-set scan_en_branch_square 40.0
-set scan_en_branch_buffer BUFx8_ASAP7_75t_R
 set clock_high_span 60.0
 proc route_clock_trunks_high {} {
     global clock_high_layers clock_high_span

@@ -43,6 +43,7 @@ KINDS = [
     ("remap", "remap"),
     ("hold", "hold"),
     ("port", "port buffers"),
+    ("scan_enable", "scan enable tree"),
     ("spare", "spare cells"),
 ]
 REPAIR_KINDS = ("rebuffer", "remap", "hold", "port")
@@ -60,6 +61,7 @@ NAMED = [
     ("rebuffer", re.compile(r"(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|gate_sizer)\d+$")),
     ("remap", re.compile(r"remap\d+$")),
     ("port", re.compile(r"(input\d+|output\d+|port_buffer\d+|scan_out_buffer\w*)$")),
+    ("scan_enable", re.compile(r"scan_en_(leaf|branch)_\d+$")),
 ]
 # Synthesized names: numbered gates, and anything under a unit instance
 SYNTHESIZED = re.compile(r"(_\d+_$|u_\w+[./])")
