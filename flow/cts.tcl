@@ -337,12 +337,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair, setup and hold at both corners
+# Repair, setup at both corners
+# Hold waits for the global routes. Repaired here too, it padded paths whose clocks then moved with the routed
+# tree, and each later repair added buffers again (14,175 hold buffers in release 1.1 before the ECO).
 # SLVT stays in the clock network, so the data paths keep within the share of SLVT cells.
 set_dont_use {*_ASAP7_75t_SL}
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -201,9 +201,8 @@ read_sdc constraints/rrb_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Shift hold
+# Shift hold, repaired on the global routes
 report_worst_slack -min
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -204,3 +204,34 @@ proc time_on_extraction {name} {
         read_spef -corner $corner $build_dir/eco/$name.spef
     }
 }
+
+# Hold repair into the staging macros with the kit's hold-delay cell
+# The macros ask 50 ps of hold at every corner, which took about five BUFx2 an input. HB4xp67 gives about
+# 34 ps at FF against 13 ps for BUFx2, and costs about twice its FF delay at SS, so it is freed only on the
+# nets into the macros' inputs, while every other net is held. Nets from input ports, which carry the worst
+# setup paths, stay out. On the scan inputs the same cell saved nothing (runs/routed-eighth.rst).
+proc repair_macro_hold {margin} {
+    set block [ord::get_db_block]
+    set chosen {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+                dict set chosen [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[dict exists $chosen [$net getName]] && ![llength [$net getBTerms]]} continue
+        lappend held $net
+    }
+    foreach net $held { $net setDoNotTouch 1 }
+    set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+    unset_dont_use HB4xp67_ASAP7_75t_R
+    repair_timing -hold -hold_margin $margin
+    set_dont_use HB4xp67_ASAP7_75t_R
+    unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+    foreach net $held { $net setDoNotTouch 0 }
+}

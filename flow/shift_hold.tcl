@@ -10,8 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 # The scan inputs and the first flops of the chains are timed against the mean arrival of the finished
-# trees, which the shift repair at the clock tree stage could not know yet. A wider margin than 5 ps puts
-# buffers on most scan paths (18,558 at 20 ps).
+# trees. A wider margin than 5 ps puts buffers on most scan paths (18,558 at 20 ps).
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
