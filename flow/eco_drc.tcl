@@ -49,7 +49,8 @@ foreach line [split [read $file] "\n"] {
     lappend marks $line
 }
 close $file
-if {![llength $marks]} { error "drc_marks.txt lists no mark" }
+# A new layout starts with no marks until sign-off's DRC has run on it; the stage then passes it on as it is.
+if {![llength $marks]} { puts "drc_marks.txt lists no mark: the layout is passed on unchanged" }
 
 # V0 half width and the length of a blockage beside it: one M1 pitch
 set half [expr {round(0.009 * $dbu)}]
@@ -95,17 +96,18 @@ foreach mark $marks {
     if {!$placed} { error "$rule mark at $mark_x $mark_y: no side of the V0 is free of pins" }
 }
 set nets [lsort -unique $nets]
-puts "routing again [llength $nets] nets: [lmap net $nets {$net getName}]"
-
-global_route -start_incremental
-foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {[llength $nets]} {
+    puts "routing again [llength $nets] nets: [lmap net $nets {$net getName}]"
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set_thread_count 8
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 }
-global_route -end_incremental
-set_thread_count 8
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7
-foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
 # Saved before the extraction, which drops the router's patches
 save_stage 12_eco_drc
