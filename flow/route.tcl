@@ -29,6 +29,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5
 repair_macro_hold 5
 repair_timing -hold -hold_margin 5
+puts "unloaded buffers and inverters removed: [remove_unloaded_buffers]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 

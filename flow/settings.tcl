@@ -235,3 +235,26 @@ proc repair_macro_hold {margin} {
     unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
     foreach net $held { $net setDoNotTouch 0 }
 }
+
+# Buffers and inverters that drive nothing, left by restitching or by one repair undoing another's load
+# (23 hold cells after the hold repairs of trial build c3); spare cells and kept cells apart. Returns the count.
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}

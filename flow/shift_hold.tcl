@@ -15,6 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
+puts "unloaded buffers and inverters removed: [remove_unloaded_buffers]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_shift_hold.rpt
 
