@@ -88,7 +88,11 @@ $(RRB)/10_tree.odb: $(RRB)/9_detail_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(
 $(RRB)/10_cts.odb: $(RRB)/10_tree.odb flow/scan_clock.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)
 	$(call run_stage,10_scan_clock,$(LAYOUT) flow/scan_clock.tcl)
 
-$(RRB)/11_global_route.odb: $(RRB)/10_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+# Scan order by clock arrival inside each chain, once the trees are built
+$(RRB)/10_scan_order.odb: $(RRB)/10_cts.odb flow/scan_order.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+	$(call run_stage,10_scan_order,$(LAYOUT) flow/scan_order.tcl)
+
+$(RRB)/11_global_route.odb: $(RRB)/10_scan_order.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,11_global_route,$(LAYOUT) flow/route.tcl)
 
 $(RRB)/11_shift_hold.odb: $(RRB)/11_global_route.odb flow/shift_hold.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC)

@@ -1,7 +1,7 @@
 # Global routing on M2 to M7, with repair on the routed estimates
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/10_cts.odb
+read_db $build_dir/10_scan_order.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
