@@ -27,7 +27,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5
-repair_macro_hold 5
+repair_macro_hold $macro_hold_margin
 repair_timing -hold -hold_margin 5
 puts "unloaded buffers and inverters removed: [remove_unloaded_buffers]"
 detailed_placement

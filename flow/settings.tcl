@@ -209,6 +209,12 @@ proc time_on_extraction {name} {
     }
 }
 
+# Hold margin into the staging macros, repaired on the global routes
+# Sign-off read the macro inputs' hold about 5 ps below the flow's own timing (+4.2 ps against +9.5 at FF on
+# wd_in of u_staging_a.u_bank0_data2, trial build c6), while other endpoints agreed within 1 ps, so these nets
+# get 7 ps more margin than the rest; one HB4xp67 is about 34 ps at FF.
+set macro_hold_margin 12
+
 # Hold repair into the staging macros with the kit's hold-delay cell
 # The macros ask 50 ps of hold at every corner, which took about five BUFx2 an input. HB4xp67 gives about
 # 34 ps at FF against 13 ps for BUFx2, and costs about twice its FF delay at SS, so it is freed only on the
