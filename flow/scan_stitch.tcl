@@ -232,15 +232,6 @@ foreach branch $branches {
     [lindex $branch 0] connect $scan_enable
 }
 global_connect
-# The leaves and branches are kept from repair. Left open, repair took one leaf's net for the root of a tree
-# of its own over the whole die, 1,400 buffers below the planned 772 (trial build c5). Repair still buffers
-# the port's net to the branches.
-foreach inst [$block getInsts] {
-    if {[regexp {^scan_en_(leaf|branch)_\d+$} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-}
 puts "scan enable tree: [llength $enable_sinks] sinks, [llength $leaves] leaves, [llength $branches] branches"
 
 # Tie-off cells left without loads, spare cells apart
