@@ -215,6 +215,29 @@ proc time_on_extraction {name} {
 # get 7 ps more margin than the rest; one HB4xp67 is about 34 ps at FF.
 set macro_hold_margin 12
 
+# Hold repair on chosen nets alone: every other net is held while it runs. With the delay cell, HB4xp67 is
+# the only buffer that it may use.
+proc repair_hold_on_nets {chosen margin delay_cell} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[dict exists $chosen [$net getName]]} continue
+        lappend held $net
+    }
+    foreach net $held { $net setDoNotTouch 1 }
+    if {$delay_cell} {
+        set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+        unset_dont_use HB4xp67_ASAP7_75t_R
+    }
+    repair_timing -hold -hold_margin $margin
+    if {$delay_cell} {
+        set_dont_use HB4xp67_ASAP7_75t_R
+        unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+    }
+    foreach net $held { $net setDoNotTouch 0 }
+}
+
 # Hold repair into the staging macros with the kit's hold-delay cell
 # The macros ask 50 ps of hold at every corner, which took about five BUFx2 an input. HB4xp67 gives about
 # 34 ps at FF against 13 ps for BUFx2, and costs about twice its FF delay at SS, so it is freed only on the
@@ -226,24 +249,41 @@ proc repair_macro_hold {margin} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-                dict set chosen [[$iterm getNet] getName] 1
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && $net ne "NULL"
+                && ![llength [$net getBTerms]]} {
+                dict set chosen [$net getName] 1
             }
         }
     }
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch]} continue
-        if {[dict exists $chosen [$net getName]] && ![llength [$net getBTerms]]} continue
-        lappend held $net
+    repair_hold_on_nets $chosen $margin 1
+}
+
+# Hold margin from the scan inputs to the first flop of each chain, in shift mode
+# The scan inputs are timed against the register nearest the mean clock arrival. Sign-off, with the fast
+# corner alone, picks another register than the flow with both corners loaded, and read the hold of scan_in[7]
+# at +4.1 ps where the flow read at least +8.2 (trial build c8). These nets, from the port through its buffers
+# to the first SI pin, get the margin of the macro inputs.
+set scan_input_hold_margin 12
+proc repair_scan_input_hold {margin} {
+    set block [ord::get_db_block]
+    set chosen {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in\[*} [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $chosen [$net getName]]} continue
+            dict set chosen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
     }
-    foreach net $held { $net setDoNotTouch 1 }
-    set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
-    unset_dont_use HB4xp67_ASAP7_75t_R
-    repair_timing -hold -hold_margin $margin
-    set_dont_use HB4xp67_ASAP7_75t_R
-    unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
-    foreach net $held { $net setDoNotTouch 0 }
+    repair_hold_on_nets $chosen $margin 0
 }
 
 # Buffers and inverters that drive nothing, left by restitching or by one repair undoing another's load

@@ -14,6 +14,7 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
+repair_scan_input_hold $scan_input_hold_margin
 repair_timing -hold -hold_margin 5
 puts "unloaded buffers and inverters removed: [remove_unloaded_buffers]"
 detailed_placement
