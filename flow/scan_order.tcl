@@ -10,7 +10,8 @@
 # levels above them, the group whose clock comes latest at the fast corner first, each group's flops in the
 # stitched order. Between groups a hop then runs from a later clock to an earlier one, which helps hold; only
 # the hop into a window can run the other way. Trial builds of this pass (runs/routed-eighth.rst): windows of
-# 16 took the scan-input hold cells from 4,883 (c1) to 2,701 (c5) for 25 mm more scan wire.
+# 16 took the scan-input hold cells from 4,883 (c1) to 2,701 (c5) for 25 mm more scan wire, windows of 32 to
+# 1,929 (c6) for 39 mm.
 source flow/settings.tcl
 read_corner_libraries
 read_db $build_dir/10_cts.odb

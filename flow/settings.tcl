@@ -109,7 +109,7 @@ set scan_en_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_en_branch_square 40.0
 set scan_en_branch_buffer BUFx8_ASAP7_75t_R
 # Order inside each chain by clock subtree once the trees are built (flow/scan_order.tcl)
-set scan_order_window 16
+set scan_order_window 32
 set scan_order_level 3
 set scan_order_late 10.0
 set async_inputs {core_rst_n rdclk_a_rst_n rdclk_b_rst_n ring_rst_n}
