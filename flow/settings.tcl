@@ -211,9 +211,10 @@ proc time_on_extraction {name} {
 
 # Hold margin into the staging macros, repaired on the global routes
 # Sign-off read the macro inputs' hold about 5 ps below the flow's own timing (+4.2 ps against +9.5 at FF on
-# wd_in of u_staging_a.u_bank0_data2, trial build c6), while other endpoints agreed within 1 ps, so these nets
-# get 7 ps more margin than the rest; one HB4xp67 is about 34 ps at FF.
-set macro_hold_margin 12
+# wd_in of u_staging_a.u_bank0_data2, trial build c6), while other endpoints agreed within 1 ps, and routing
+# took about 4 ps more after the global routes: with 12 ps here, u_staging_a.u_bank0_data0 wd_in[3] read
+# +8.4 ps in the flow and +2.4 ps at sign-off (trial build f1). One HB4xp67 is about 34 ps at FF.
+set macro_hold_margin 20
 
 # Hold repair on chosen nets alone: every other net is held while it runs. With the delay cell, HB4xp67 is
 # the only buffer that it may use.
@@ -243,7 +244,7 @@ proc repair_hold_on_nets {chosen margin delay_cell} {
 # 34 ps at FF against 13 ps for BUFx2, and costs about twice its FF delay at SS, so it is freed only on the
 # nets into the macros' inputs, while every other net is held. Nets from input ports, which carry the worst
 # setup paths, stay out. On the scan inputs the same cell saved nothing (runs/routed-eighth.rst).
-proc repair_macro_hold {margin} {
+proc macro_input_nets {} {
     set block [ord::get_db_block]
     set chosen {}
     foreach inst [$block getInsts] {
@@ -256,16 +257,20 @@ proc repair_macro_hold {margin} {
             }
         }
     }
-    repair_hold_on_nets $chosen $margin 1
+    return $chosen
+}
+proc repair_macro_hold {margin} {
+    repair_hold_on_nets [macro_input_nets] $margin 1
 }
 
 # Hold margin from the scan inputs to the first flop of each chain, in shift mode
 # The scan inputs are timed against the register nearest the mean clock arrival. Sign-off, with the fast
 # corner alone, picks another register than the flow with both corners loaded, and read the hold of scan_in[7]
-# at +4.1 ps where the flow read at least +8.2 (trial build c8). These nets, from the port through its buffers
-# to the first SI pin, get the margin of the macro inputs.
-set scan_input_hold_margin 12
-proc repair_scan_input_hold {margin} {
+# at +4.1 ps where the flow read at least +8.2 (trial build c8), and scan_in[10] at +4.3 ps with 12 ps of
+# margin here (f2). These nets, from the port through its buffers to the first SI pin, get the macro inputs'
+# margin.
+set scan_input_hold_margin 20
+proc scan_input_nets {} {
     set block [ord::get_db_block]
     set chosen {}
     foreach bterm [$block getBTerms] {
@@ -283,7 +288,10 @@ proc repair_scan_input_hold {margin} {
             }
         }
     }
-    repair_hold_on_nets $chosen $margin 0
+    return $chosen
+}
+proc repair_scan_input_hold {margin} {
+    repair_hold_on_nets [scan_input_nets] $margin 0
 }
 
 # Buffers and inverters that drive nothing, left by restitching or by one repair undoing another's load
