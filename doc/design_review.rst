@@ -304,3 +304,56 @@ Specification and protocol models
      - The budget counts the demand reads of both subchannels, and each read
        ready needs room for two.
      - ``+test=chains`` with a failing hot line on each subchannel
+
+Release 1.2
+-----------
+
+Rows of the review of the release 1.2 job, with the run that covers each
+(``runs/routed-eighth.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The floorplan stage set the core from the synthesized area, so without
+       FAx1 (about 310 um\ :sup:`2` more) the die would grow to about
+       50,530 um\ :sup:`2` and every pin and macro row would move under chip
+       integration.
+     - high
+     - The die (329.076 x 152.010 um) and core are fixed values; the stage
+       reports the starting utilisation (62.13% without FAx1).
+     - ``make check_outline`` (``make check_outline_bad`` fails on a pin moved
+       by a track); ``check_floorplan`` checks the fixed outline. Run: outline
+       check 0 failures on trial build f1.
+   * - J2
+     - Spare scan flops with tied inputs in no chain break full scan and the
+       floorplan check; hung on a leaf after the tree they load it.
+     - high
+     - Spares are placed before global placement; every spare flop is in a
+       chain of its own band's clock domain and the clock report counts it.
+     - ``check_floorplan`` (every flop in a chain), ``make scan_flush`` (32
+       chains, 29,767 flops, on f1), ``make clock_report`` with the spares in
+       (22,908 CK_CORE sinks).
+   * - J3
+     - The instance target did not allow for the FAx1 fix.
+     - medium
+     - The target is on the cells that the layout adds (final less
+       synthesized, spares apart), at most 18,000; the FAx1-free synthesized
+       count (83,999 with the macros) is its own row.
+     - ``scripts/cell_report.py`` on the closed layout: 18,303 on f1, a miss
+       recorded with its attempts.
+   * - J4
+     - Freeing the HB cells for every hold repair puts them on the scheduler
+       input nets that carry the worst setup path.
+     - medium
+     - HB4xp67 is freed only in the repair of the nets into the staging
+       macros, with every other net held and input-port nets left out.
+     - setup at SS at sign-off (+23.5 ps on f1, ``--only slack``) and the hold
+       cells by end in the cell report (794 ending on staging macro inputs alone
+       on f1).
