@@ -108,6 +108,7 @@ proc hop_counts {insts limit} {
     return [list $cross $late]
 }
 
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/scan_order.txt w]
 puts $report "# Scan order by clock subtree (flow/scan_order.tcl): window $scan_order_window flops, groups $scan_order_level levels up"
 puts $report "# Late hops: capture clock later than launch by more than $scan_order_late ps at the fast corner"
