@@ -47,7 +47,7 @@ set_input_delay {*}$scan_reference -min 0 $timed_inputs
 set_output_delay {*}$scan_reference -max 2000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
 
-# Functional paths into D while the chains shift
+# Functional crossings while the chains shift
 # With scan_en high every scan flop takes SI, so no D pin is sampled in shift. The functional crossings run
 # between clock trees that all carry SCAN_CLK here, and their skew asked for about 5,600 hold buffers on
 # the D pins behind them (release 1.1). Their hold is false in shift. The scan paths, which stay inside one
@@ -57,9 +57,4 @@ set crossing_sources [get_cells {u_front_?.g_lane*.u_lane.g_entry*.stored* u_fro
                                  u_front_?.write_busy* u_core_rst_sync.second_stage* u_ring_node.held_*
                                  u_ring_node.read_data* u_ring_node.request* u_ring_node.acknowledge*
                                  u_ring_node.overrun_*}]
-set register_data_pins [get_pins -of_objects [all_registers] -filter {lib_pin_name == D}]
-set_false_path -hold -from $crossing_sources -to $register_data_pins
-# The same holds for the functional inputs, whose hold into D could not be met without slowing the worst
-# functional setup path (sch_a_rd_valid into u_cmd_queue_a, 0.6 ps of shift hold at FF in trial build b5).
-set functional_inputs [delete_from_list $timed_inputs [get_ports {scan_in[*]}]]
-set_false_path -hold -from $functional_inputs -to $register_data_pins
+set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [all_registers] -filter {lib_pin_name == D}]
