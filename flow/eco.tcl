@@ -42,13 +42,13 @@ if {$port_buffers} {
 # Setup first by threshold-voltage swaps, which keep every footprint and wire. An RVT, LVT and SLVT cell of
 # one size share their layout. The routed repair below found too far a miss to route for (-66 ps at SS).
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
 report_worst_slack -max
 
 # Then setup, hold, slew and load, with the routes of the cells that change
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 # Rounds for any gain: the last one of the fifth pass stopped at -7 ps for too little gain.
-repair_routed 3 $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_routed $eco_setup_margin $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     {-bottom_routing_layer M1 -top_routing_layer M7} all_gains
 
 # Reports on a fresh extraction at both corners

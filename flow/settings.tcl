@@ -159,6 +159,13 @@ proc route_clock_trunks_high {} {
 # paths, and 3 ps for the difference between our extraction and sign-off's at FF (3 ps of margin here left
 # +0.9 ps in sign-off). The derivation is in the specification's budgets.
 set eco_hold_margin 8
+# Setup margin of the functional ECO
+# The input budgets count from the register nearest the mean clock arrival, which sign-off picks with one
+# corner loaded and the flow with both: the flow read the scheduler inputs' paths 5 to 7 ps better than
+# sign-off (+5.92 against -0.3 ps in trial build c1, and -4.1 ps at sign-off in j1 where the ECO had reached
+# +3.6). With 10 ps the functional ECO reached +10.9 ps in the flow (k1), but the shift ECO that follows took
+# the scheduler inputs' paths back to +1.1 ps, since shift hold from those inputs is checked again.
+set eco_setup_margin 10
 
 # Cells and nets that the shift-mode ECO leaves as they are: those on functional paths with under this setup
 # slack (ps, either corner) after the functional ECO. Its hold repair had taken a port buffer of one scheduler input
