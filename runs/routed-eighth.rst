@@ -171,4 +171,42 @@ h1:
   exception to internal pins, keeps their arcs (``phy_a_data[0]``: no hold
   check in the block, +4,904 ps in the abstract; ``host_ready``: +138.7 ps in
   the block, +71.3 ps in the abstract; ``core_rst_n``: none in the block,
-  -31.1 ps in the abstract). Open.
+  -31.1 ps in the abstract).
+* ``--early`` on h2's placed DEF: lock, placement, sdc (26 of 26) and
+  exceptions (3 of 3) pass; constrained fails 18 of 19: port_hold, "810 ports
+  are timed against a clock for setup, with hold cut" (core_rst_n,
+  phy_a_data[*] and more), from the same shift-mode exception. The exception
+  from the functional inputs is therefore taken back (commit 6bee83e); the one
+  from the functional crossings stays, whose sources are registers.
+
+After the exception was taken back
+----------------------------------
+
+* j1: h1's flow from the clock tree on with the shift SDC of commit 6bee83e:
+  5,289 hold cells (D pins take 1,266, against 601), 18,994 added, +1.16 /
+  +8.01 ps in the flow, CK_CORE 363.9 / 55.5 ps at SS, detailed route 419 s.
+  Sign-off ``--only slack``: 35 of 36, setup -4.05 ps at SS
+  (``sch_a_rd_kind[1]`` to ``u_control_a.rd_ready``), hold +0.39 ps;
+  ``--only drc``: 7 V0.M1.AUX.3 markers, six on spare OAI21 A2 pins.
+* k1: j1 from the functional ECO on with a setup margin of 10 ps there:
+  +10.86 ps after the functional ECO, +1.13 ps after the shift ECO
+  (``u_control_a.rt_ready``); k2, with the shift ECO's setup guard at 30 ps
+  in place of 20, +1.37 ps. The shift ECO's hold repair on the scheduler
+  inputs' paths takes the margin back; the guard does not hold it.
+* k3: k1 with j1's markers in the DRC ECO (commit 008a420), which routes
+  eight nets again: the layout that the commit builds.
+
+Sign-off on k3: ``--only drc`` passes 3 of 3; ``--only slack`` fails 34 of
+36: setup in func at SS -2.58 ps (``sch_a_rd_kind[1]`` to
+``u_control_a.rt_ready``, 2 endpoints, 3.5 ps in all) and hold in shift at
+FF -1.09 ps (``sch_a_rd_kind[0]`` to ``u_cmd_queue_a.in_valid``, 2
+endpoints). On the hold path the input budget counts from
+``u_tracker.g_entry[30].stored_addr[16]``, whose SCAN_CLK arrives at
+324.2 ps at FF, while ``u_cmd_queue_a.in_valid`` is clocked at 386.1 ps.
+Both items are in ``signoff/pending``. ``--early`` on k1's placed DEF (the
+same placement) passes lock, placement, constrained (19 of 19), exceptions
+and sdc.
+
+Figures of k3 by ``scripts/cell_report.py``: 5,289 hold cells, 9,534
+rebuffer and load cells, 18,994 cells added by the layout (target 18,000).
+
