@@ -346,14 +346,15 @@ Rows of the review of the release 1.2 job, with the run that covers each
      - The target is on the cells that the layout adds (final less
        synthesized, spares apart), at most 18,000; the FAx1-free synthesized
        count (83,999 with the macros) is its own row.
-     - ``scripts/cell_report.py`` on the closed layout: 18,303 on f1, a miss
-       recorded with its attempts.
+     - ``scripts/cell_report.py`` on the layout: 18,994 on trial build k3, a
+       miss recorded with its attempts.
    * - J4
      - Freeing the HB cells for every hold repair puts them on the scheduler
        input nets that carry the worst setup path.
      - medium
      - HB4xp67 is freed only in the repair of the nets into the staging
        macros, with every other net held and input-port nets left out.
-     - setup at SS at sign-off (+23.5 ps on f1, ``--only slack``) and the hold
-       cells by end in the cell report (794 ending on staging macro inputs alone
-       on f1).
+     - setup at SS at sign-off: +23.5 ps on f1 (``--only slack``); -2.6 ps on
+       k3 after shift hold from the inputs was checked again, listed open; and
+       the hold cells by end in the cell report (1,152 ending on staging macro
+       inputs alone on k3).

@@ -28,6 +28,8 @@ routed-sixth (expH3)         GDS        +0.9      0         +7.9 FF      0      
                                                             +7.9 shift
 routed-seventh (expK)        GDS        +0.9      0         +7.9 FF      0             0    68%
                                                             +7.9 shift
+routed-eighth (k3)           GDS        -2.6      -0.003    +0.4 FF      0             0    67%
+                                                            -1.1 shift
 ===========================  =========  ========  ========  ===========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -49,4 +51,7 @@ and ``views-check-fifth.txt``; for the sixth pass ``routed-sixth.rst`` with
 DRC ECO) and ``views-seventh.rst`` (the abstract writer's missed paths), with
 the whole run's excerpt ``signoff-seventh.txt`` and the release-bar run's ``signoff-release-1.1.txt``. ``signoff.csv`` holds the figures of the last
 whole run made with ``--record``. The fifth pass's trials (expA to expG) are
-in its record, not in this table.
+in its record, not in this table. The eighth pass (``routed-eighth.rst``)
+lists its trial builds c1 to k3 in its record; its row is k3, the layout of
+commit 008a420 (picture ``layout-eighth-k3.png``), with sign-off's slack (``--only slack``) and DRC (``--only
+drc``), and the flow's utilisation.

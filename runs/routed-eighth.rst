@@ -207,6 +207,7 @@ Both items are in ``signoff/pending``. ``--early`` on k1's placed DEF (the
 same placement) passes lock, placement, constrained (19 of 19), exceptions
 and sdc.
 
-Figures of k3 by ``scripts/cell_report.py``: 5,289 hold cells, 9,534
+Figures of k3 by ``scripts/cell_report.py`` (``runs/cell-report-eighth-k3.txt``,
+without a power table, since no whole run was made on k3): 5,289 hold cells, 9,534
 rebuffer and load cells, 18,994 cells added by the layout (target 18,000).
 
