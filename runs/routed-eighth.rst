@@ -211,3 +211,41 @@ Figures of k3 by ``scripts/cell_report.py`` (``runs/cell-report-eighth-k3.txt``,
 without a power table, since no whole run was made on k3): 5,289 hold cells, 9,534
 rebuffer and load cells, 18,994 cells added by the layout (target 18,000).
 
+Whole run on commit 25c85de
+---------------------------
+
+``make signoff`` ran in a clean clone of commit 25c85de (the layout with the
+shift-mode hold exception from the inputs, superseded by commit 6bee83e). The
+flow ran from the checkout to GDS; sign-off reported these groups before a
+full disk on the machine (the trial builds' copies) made its mutants group
+fail with "No space left on device", after which the run was stopped; it is
+no sign-off:
+
+::
+
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 163 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  crossings    11 of 11 items passed, 236 s
+    PASS  bench        16 of 16 items passed, 422 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  coverage     3 of 3 items passed, 572 s
+    PASS  parasitics   3 of 3 items passed, 923 s
+    PASS  electrical   13 of 13 items passed, 923 s
+    PASS  slack        36 of 36 items passed, 926 s
+    PASS  corners      11 of 11 items passed, 926 s
+    PASS  macros       7 of 7 items passed, 968 s
+    PASS  rtl          7 of 7 items passed, 1032 s
+    PASS  power        6 of 6 items passed, 1070 s
+    PASS  gatesim      18 of 18 items passed, 2164 s
+
+Its per-instance power table at TT (``power/instances.tsv``), read by
+``scripts/cell_report.py`` (``runs/cell-report-eighth-25c85de.txt``), sums to
+194.21 mW against release 1.1's 195.06; with the limits' 3 mW for each of the
+36 staging macros (108 mW), 302.2 mW against 303.1. The power figure of the
+final commit's layout was not measured. The early run of the same placement
+had already failed constrained (above).
+
