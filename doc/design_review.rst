@@ -40,7 +40,8 @@ First review
        under live tags. A core reset alone replays five.
      - high
      - Either side's reset resets both sides of every lane FIFO through
-       synchronised reset states, and no beat is written until both are out.
+       synchronised reset states, and the core side leaves reset only after
+       the write pointers have been cleared.
      - ``+test=resets``, each reset alone at its minimum length, from a random
        start state and in each cycle of a crossing
    * - R3

@@ -315,9 +315,9 @@ Every scheduler read input (``sch_*_rd_valid``, ``_kind``, ``_tag``,
 ready that was high, whether the scheduler used it or not, so a ready can fall
 one entry early for the command queue and the staging slots, and up to two
 units early for the tracker budget that both subchannels share. A scheduler
-that pushes at every high ready sees no difference; full rate on both
-subchannels needs a push-to-return latency of at most 36 ns (Maoming-RRB
-interface, section Scheduler read commands).
+that pushes at every high ready sees no difference. Full rate on both
+subchannels holds up to the latency from push to first beat derived in the
+specification (section Sizes and margins).
 
 The four resets are asynchronous. Each only has to reach its synchroniser
 within one core period (666 ps), with no relation to any clock. In functional

@@ -22,9 +22,8 @@ Port             SDC clock  Period  Use
 ===============  =========  ======  =============================================
 
 The functional clocks are asynchronous to each other. Every reset port is
-active low and asynchronous to every clock. Each is synchronised into its own
-domain, so it takes effect two cycles of that clock after it falls and ends two
-cycles after it rises. Every clock must run while any reset is low.
+active low and asynchronous to every clock, and passes a two-flop synchroniser
+in its own domain. Every clock must run while any reset is low.
 
 =================  ===================  =========================================
 Reset              Minimum low time     What it resets
@@ -52,9 +51,29 @@ A reset of RING_CLK alone abandons the ring frame in flight and keeps the
 core-side registers. A request that was already carried into the core may still
 take effect once.
 
-``sch_a_rd_ready``, ``sch_a_rt_ready`` (and ``_b_``), ``host_valid`` and
-``sch_cmd_valid`` are low while the logic behind them is in reset, and
-``ring_out_valid`` is low during a ring reset. No port accepts a transfer then.
+The ports and the PHY capture stop and run again at these edges, counted after
+the fall and after the rise of the reset. A synchroniser that goes metastable
+adds one edge.
+
+=================  ======================  ========================  ========================
+Reset              Ports or capture        Stop at                   Run again from
+=================  ======================  ========================  ========================
+``core_rst_n``     every core output       3rd CK_CORE edge          3rd CK_CORE edge
+                   register
+``core_rst_n``     PHY capture of A and B  5th RDCLK edge after the  7th RDCLK edge after the
+                                           2nd CK_CORE edge          2nd CK_CORE edge
+``rdclk_a_rst_n``  PHY capture of A        5th RDCLK_A edge          7th RDCLK_A edge
+``rdclk_a_rst_n``  ``sch_a_rd_ready``,     4th CK_CORE edge after    end of the guard
+                   ``sch_a_rt_ready``      the 4th RDCLK_A edge
+``ring_rst_n``     ring node               3rd RING_CLK edge         3rd RING_CLK edge
+=================  ======================  ========================  ========================
+
+The core outputs are ``host_valid``, ``sch_a_done`` (and ``_b_``),
+``sch_cmd_valid`` and the read and retry readies, which after a core reset
+stay low until the end of the guard (see Subchannel abort). No port accepts a
+transfer while its valid or ready is held low. The PHY capture writes its last
+burst into the lane FIFOs at the edge before it stops. When it runs again the
+framing is disarmed, and it takes bursts without waiting for the core side.
 
 Port list
 ---------
@@ -143,6 +162,8 @@ dissenting lane is therefore written with the others, and its symbols are
 corrected by the decoder like any failed device. Framing is per subchannel:
 
 * After a reset the framing is disarmed and arms on the first idle cycle.
+  While it is disarmed no cycle writes a burst, a framing error count
+  included.
 * When armed, two beats make a burst, which is written into the lane FIFOs.
 * An idle cycle after a lone beat writes one burst marked with a framing
   error and keeps the framing armed.
@@ -206,8 +227,9 @@ allowed counted as made:
 retry reuses its head's slot and tracker entry, so it needs neither, and a
 retry can always be pushed while queued demand reads return. With the budget no
 return ever finds the tracker full. It also limits the demand reads in flight
-on both subchannels together to about 29, so full rate on both needs a
-push-to-return latency of at most 36 ns.
+on both subchannels together to about 29, so full rate on both holds only up
+to the latency from push to first beat derived in the Maoming-RRB
+specification (section Sizes and margins).
 
 DRAM returns each subchannel's bursts in push order, each within 300 ns of its
 push. Each burst pairs with the oldest queued command. A burst that finds the
@@ -219,8 +241,10 @@ carries the tag and address of the reissue command it answers.
 Scheduler commands
 ------------------
 
-``sch_cmd`` carries four operations. The output register advances at each edge
-with ``sch_cmd_valid`` and ``sch_cmd_ready`` high, and otherwise holds.
+``sch_cmd`` carries four operations. An empty output register
+(``sch_cmd_valid`` low) loads a command at any edge, whatever
+``sch_cmd_ready``. A full one advances only at an edge with ``sch_cmd_valid``
+and ``sch_cmd_ready`` high, and otherwise holds.
 
 ================  =============================================================
 Operation         Meaning
@@ -252,14 +276,16 @@ At most four scrubs (ids 0 to 3) are outstanding at once.
 Host return
 -----------
 
-``host_data``, ``host_status`` and ``host_tag`` hold while ``host_valid`` is high
-and ``host_ready`` is low. They change only when a new line is presented, so
-while ``host_valid`` is low they keep the last line taken (after a core reset
-their value is undefined until the first line). The host may drive
-``host_ready`` freely. Every demand
-read is answered exactly once, then reported on ``sch_a_done`` (or ``_b_``) with
-its tag in the same cycle as, or after, the cycle it is taken. Retry reads are
-answered under the original tag. Scrub reads never reach the host.
+An empty host output register (``host_valid`` low) loads a line at any edge,
+whatever ``host_ready``. A full one advances only at an edge with
+``host_valid`` and ``host_ready`` high, and otherwise holds ``host_data``,
+``host_status`` and ``host_tag``. They change only when a new line is
+presented, so while ``host_valid`` is low they keep the last line taken (after
+a core reset their value is undefined until the first line). The host may drive
+``host_ready`` freely. Every demand read is answered exactly once, then
+reported on ``sch_a_done`` (or ``_b_``) with its tag in the same cycle as, or
+after, the cycle it is taken. Retry reads are answered under the original tag.
+Scrub reads never reach the host.
 
 =====  ===================================================================
 Bit    Host status
@@ -308,10 +334,12 @@ Scrubbing
 ---------
 
 Each corrected demand or retry return adds one to the saturating 8-bit count of
-its rank, subchannel and device. A count that reaches the threshold sets the
-threshold status bit. When scrubbing is enabled, each corrected demand return
-also queues a scrub read of its line. The queue holds four scrubs; a fifth is
-dropped and counted.
+its rank, subchannel and device. Each one that leaves its count at or above
+``THRESHOLD`` sets the threshold status bit, and writing ``THRESHOLD`` sets
+nothing. When scrubbing is enabled, each corrected demand return also queues a
+scrub read of its line. The queue holds four scrubs; a fifth is dropped and
+counted. A burst marked with a framing error is never counted as corrected and
+queues no scrub, whatever its data.
 
 A scrub return is decoded like any line but never enters the tracker and never
 reaches the host. If it was corrected, its corrected data is re-encoded and sent
@@ -338,7 +366,9 @@ with a framing error has been delivered. Then, for that subchannel:
    is longer than the longest read latency, so no burst of a read issued before
    the abort can pair with a command pushed after it.
 
-A core reset starts the same guard on both subchannels.
+A core reset starts the same guard on both subchannels. Scrub reads that the
+block has queued but not yet sent on ``sch_cmd`` when their subchannel aborts
+are still sent.
 
 Register ring
 -------------
@@ -360,29 +390,34 @@ into CK_CORE, performs it, and sends the response (the same frame with bit 47
 set and, for a read, the read data) on the first ring cycle with no frame to
 pass. A request with a non-zero hop count leaves with the count less one, two
 RING_CLK cycles after it arrived, because both the input and the output are
-registered. A response passes unchanged. A second request for this
-node while one is in flight is dropped and sets the ring overrun status bit.
-A read of an unused address returns zero.
+registered. A response passes unchanged. A request for this node is in flight
+from the edge that registers it at the input until the edge that registers its
+response at the output. Another request for this node that arrives in that time
+is dropped and sets the ring overrun status bit, and one that arrives at that
+edge or later is taken. A read of an unused address returns zero. A write to a
+read-only or unused address is ignored.
 
-=======  ======================  ===  ==========================================
-Address  Register                R/W  Description
-=======  ======================  ===  ==========================================
-0x00     ``ID``                  R    0x52524201
-0x01     ``CONTROL``             RW   bit 0 scrub enable (reset 1), bit 1 clear
-                                      all error counts (write 1)
-0x02     ``THRESHOLD``           RW   bits 7:0, reset 16
-0x03     ``STATUS``              RW1C bit 0 threshold reached, 1 overflow A,
-                                      2 overflow B, 3 framing error A, 4
-                                      framing error B, 5 ring overrun
-0x04     ``DROPPED_A``           R    lines dropped on A (16 bits, saturating)
-0x05     ``DROPPED_B``           R    lines dropped on B
-0x06     ``SCRUB_DROPPED``       R    scrubs dropped (16 bits, saturating)
-0x07     ``REISSUES``            R    reissues sent (16 bits, saturating)
-0x08     ``POISONED``            R    lines delivered with poison (16 bits)
-0x09     ``CORRECTED``           R    corrected returns (16 bits)
-0x20+n   ``ERROR_COUNT``         R    n = 20 rank + 10 subchannel + device,
-                                      n from 0 to 159, bits 7:0
-=======  ======================  ===  ==========================================
+=======  ======================  ====  =========================================
+Address  Register                R/W   Description
+=======  ======================  ====  =========================================
+0x00     ``ID``                  R     0x52524201
+0x01     ``CONTROL``             RW    bit 0 scrub enable (reset 1), bit 1 clear
+                                       all error counts (write 1, reads 0)
+0x02     ``THRESHOLD``           RW    bits 7:0, reset 16
+0x03     ``STATUS``              RW1C  bit 0 threshold reached, 1 overflow A,
+                                       2 overflow B, 3 framing error A, 4
+                                       framing error B, 5 ring overrun
+0x04     ``DROPPED_A``           R     lines dropped on A
+0x05     ``DROPPED_B``           R     lines dropped on B
+0x06     ``SCRUB_DROPPED``       R     scrubs dropped
+0x07     ``REISSUES``            R     reissues sent
+0x08     ``POISONED``            R     lines delivered with poison
+0x09     ``CORRECTED``           R     corrected demand and retry returns (see
+                                       Scrubbing), not scrub returns
+0x20+n   ``ERROR_COUNT``         R     n = 20 rank + 10 subchannel + device,
+                                       n from 0 to 159, bits 7:0
+=======  ======================  ====  =========================================
 
-Counters and status bits are written in CK_CORE and change at most once per
+The counters at 0x04 to 0x09 are 16 bits wide and stay at 65535 once they reach
+it. Counters and status bits are written in CK_CORE and change at most once per
 cycle. A ring read sees a value from some cycle during the request.

@@ -84,10 +84,16 @@ device that returns wrong data.
 
 A lane FIFO entry holds 64 data bits and two flags (framing error and
 overflow). The pointers are Gray coded, three bits for four entries, and each
-crosses through an ``rrb_sync``. Either side's reset resets both sides. Each
-side's reset state is synchronised into the other, and a side leaves reset only
-when both its own reset and the other side's are inactive. PHY beats are not
-written while either side is in reset.
+crosses through an ``rrb_sync``. Either side's reset resets both sides. The
+RDCLK side takes its own reset and the core reset (through an ``rrb_sync``)
+into a four-cycle hold register. The register resets the framing at once and
+the write pointers at its end, and its state (``write_busy``) crosses into
+CK_CORE, where ``front_rst`` holds the read pointers in reset while
+``write_busy`` or the core reset is high. The core side is therefore in reset
+before the write pointers are cleared, and leaves reset only after them. The
+RDCLK side does not wait for the core side. Bursts that it writes while
+``front_rst`` is still high are kept, because both pointers start from zero,
+and are popped once ``front_rst`` falls.
 
 Decoder
 ~~~~~~~
@@ -311,13 +317,20 @@ push-to-return latency up to 77 ns. Longer latencies are throttled by the
 ready and lose only throughput.
 
 Tracker. 32 entries cover one chain of 32 returns of one line, as when the
-scheduler streams reads of a hot line behind an uncorrectable one. The budget in
-the read readies (see Command queue and readies) keeps the demand reads in
+scheduler streams reads of a hot line behind an uncorrectable one. The budget
+in the read readies (see Command queue and readies) keeps the demand reads in
 flight on both subchannels together at about 29 when no entry is in use, since
-the two read readies are counted as pushes whether or not they are used. At
-the full rate on both subchannels that allows a push-to-return latency of up to
-``29 x 2.5 / 2 = 36`` ns. The sustained workload must use a latency below that
-figure, or it measures the budget and not the datapath.
+the two read readies are counted as pushes whether or not they are used. A read
+holds its unit from the push to the tracker action in cycle 3, so at the full
+rate on both subchannels (two reads per 2.5 ns) the action may follow the push
+by up to ``29 x 2.5 / 2 = 36`` ns. A line reaches cycle 3 about 6.5 ns after
+its first beat is at the pins. The write pointer moves at the third RDCLK edge
+after the first beat's launch (3.2 ns, as the beat is at the pins 560 ps after
+it), the pointer synchroniser and the pop take 1.3 to 2.0 ns, and cycles 0 to 2
+take 2.0 ns. Full rate on both subchannels therefore holds up to a latency from
+push to first beat of about ``36 - 6.5 = 30`` ns. The sustained workload must
+use a latency below that figure, or it measures the budget and not the
+datapath.
 
 Staging. Two banks of 128 lines give 256 slots per subchannel. Four are kept for
 scrubs, and 252 hold demand lines while the host is stalled. The ready can fall
@@ -334,11 +347,11 @@ Resets
 ------
 
 What each reset does alone is given in the Maoming-RRB interface, section
-Clocks and resets. Each minimum length below covers the reset synchroniser,
-which may lose one edge to metastability, every register it must clear, and
-every synchronised reset state that it must hand to another domain. The
-minimum is about twice the sum, so that a slow synchroniser cannot shorten the
-reset below what it clears.
+Clocks and resets. Each table adds up the steps of a reset through its
+synchroniser, the registers that it clears and the reset states that it hands
+to another domain, with one edge lost in each synchroniser. The RDCLK minimum
+is twice its sum, the CK_CORE minimum covers its sum and the RDCLK minimum, and
+the RING_CLK minimum is its sum, each rounded up to a power of two.
 
 RDCLK_A (or RDCLK_B), in RDCLK cycles:
 
@@ -346,11 +359,9 @@ RDCLK_A (or RDCLK_B), in RDCLK cycles:
 Step                                                          Cycles
 ============================================================  ======
 reset synchroniser, one edge possibly lost                    3
-capture valids, framing, write pointer                        1
-reset state into CK_CORE (three core cycles, 2.0 ns)          2
-core side of the FIFOs, ``front_rst`` raised                  1
-core reset state back into RDCLK                              3
-sum                                                           10
+hold register, framing reset, ``write_busy`` raised           2
+``front_rst`` raised (2.7 ns), write pointers reset           3
+sum                                                           8
 minimum                                                       16
 ============================================================  ======
 
@@ -362,9 +373,9 @@ Step                                                          Cycles
 reset synchroniser, one edge possibly lost                    3
 every core register, through the gated clocks                 1
 reset state into both RDCLK domains (three cycles, 3.75 ns)   6
-RDCLK side of every FIFO (one RDCLK cycle)                    2
+RDCLK side of every FIFO (five RDCLK cycles, 6.25 ns)         10
 RDCLK reset state back into CK_CORE                           3
-sum                                                           15
+sum                                                           23
 RDCLK side held for its own minimum (20 ns)                   30
 minimum                                                       32
 ============================================================  ======
