@@ -173,8 +173,10 @@ corrected by the decoder like any failed device. Framing is per subchannel:
   status. The next burst written is marked with a framing error.
 
 A burst marked with a framing error pairs with the head command like any
-other, is delivered poisoned with the framing status bit, and then starts a
-subchannel abort.
+other, is delivered poisoned with the framing status bit, and starts a
+subchannel abort (see Subchannel abort). A marked burst that finds the command
+queue empty is dropped and counted, sets the framing status bit and starts no
+abort.
 
 Symbols and the code
 --------------------
@@ -256,8 +258,9 @@ scrub write (2)   write the corrected codeword ``data`` to ``addr``, which ends
 scrub done (3)    end scrub ``tag`` with no write
 ================  =============================================================
 
-When several commands are waiting, reissues go first, then scrub writes and
-scrub dones, then scrub reads. Among reissues the order is free. The
+At each load the register takes, of all commands waiting at that edge, a
+reissue first, then a scrub write or scrub done, then a scrub read. A reissue
+waits from the moment its head needs it. Among reissues the order is free. The
 scheduler must follow these rules:
 
 * ``sch_cmd_ready`` never waits for a read to complete. Before it issues a
@@ -348,8 +351,9 @@ as a scrub write. If it was clean or uncorrectable, a scrub done is sent.
 Subchannel abort
 ----------------
 
-A subchannel is aborted by a reset of its RDCLK domain, or after a burst marked
-with a framing error has been delivered. Then, for that subchannel:
+A subchannel is aborted by a reset of its RDCLK domain, or by a burst marked
+with a framing error that pairs with a command. From the cycle after that burst
+has paired, no later burst of the subchannel pairs. Then, for that subchannel:
 
 1. ``sch_a_rd_ready`` and ``sch_a_rt_ready`` fall and stay low.
 2. Every queued command is answered in queue order, through the tracker like a
@@ -357,9 +361,13 @@ with a framing error has been delivered. Then, for that subchannel:
    abort bit. A retry ends its head with poison and the abort bit. A scrub read
    is ended with scrub done.
 3. Every head of the subchannel still waiting for a reissue is then delivered
-   with poison and the abort bit, and its held returns follow it. A reissue not
-   yet sent is cancelled. A head whose reissue is in the ``sch_cmd`` register is
-   ended only after the scheduler has taken that reissue.
+   with poison and the abort bit, and its held returns follow it in order. A
+   held return keeps its own data and status, except that an uncorrectable one
+   ends with poison and the abort bit. A reissue not yet loaded into the
+   ``sch_cmd`` register is cancelled, and neither ``REISSUES`` nor the head's
+   reissue count counts it. A head whose reissue is in the ``sch_cmd`` register
+   is ended only after the scheduler has taken that reissue. The other heads
+   do not wait for it.
 4. Bursts that arrive are dropped and counted.
 5. 512 CK_CORE cycles (341 ns) after the reset has ended, the queue is empty and
    the tracker holds no entry of the subchannel, both readies rise again. That
@@ -410,7 +418,8 @@ Address  Register                R/W   Description
 0x04     ``DROPPED_A``           R     lines dropped on A
 0x05     ``DROPPED_B``           R     lines dropped on B
 0x06     ``SCRUB_DROPPED``       R     scrubs dropped
-0x07     ``REISSUES``            R     reissues sent
+0x07     ``REISSUES``            R     reissues loaded into the ``sch_cmd``
+                                       register
 0x08     ``POISONED``            R     lines delivered with poison
 0x09     ``CORRECTED``           R     corrected demand and retry returns (see
                                        Scrubbing), not scrub returns

@@ -174,21 +174,23 @@ same-line order, and are made as follows.
 * Each cycle one entry per subchannel that is marked for release is pushed and
   freed, the lowest marked entry first.
 * When an entry leaves, its successor is passed on. A clean or corrected
-  successor is marked for release, so it can leave from the next cycle on. An
-  uncorrectable successor becomes the head of the chain, a reissue is requested
-  for it, and the entries behind it stay held.
+  successor is marked for release in the cycle in which its predecessor is
+  picked to leave, so a chain leaves one entry a cycle. An uncorrectable
+  successor becomes the head of the chain, a reissue is requested for it, and
+  the entries behind it stay held.
 
 The ready queue of a subchannel therefore takes up to two pushes at one edge:
 the released entry first and then the current return. Both are decided in the
 same cycle and pushed two edges later, when the slot's macro write has
-finished. Because a successor is released only from the cycle after its head
-completed, a held line is always pushed after its head, and after every earlier
-return of its key.
+finished. A subchannel's picks pass a pick register and its action register in
+order, so a held line is always pushed after its predecessor, and after every
+earlier return of its key.
 
 Pending reissues are one flag per entry. The scheduler port takes one of them
 whenever the ``sch_cmd`` register is free, before any scrub completion or
-scrub read. The reissue count in the entry and in the staging status is the
-number of reissues sent.
+scrub read, and while any flag is set it loads no scrub command. The reissue
+count in the entry and in the staging status is the number of reissues loaded
+into the ``sch_cmd`` register.
 
 Staging
 ~~~~~~~
@@ -210,9 +212,10 @@ select into the output queue. The head of the output queue is the host output
 register, and it advances at each edge with ``host_valid`` and ``host_ready``
 high. ``host_ready`` drives the head's enables directly. The arbiter counts the
 lines in the queue and the reads in flight with a registered copy of the take,
-and issues a read only while they number fewer than four. The loop from issue
-to a free place is five cycles long, so the port sustains four lines in five
-cycles, above the 0.53 lines per cycle that both subchannels deliver together.
+and issues a read only while they number fewer than five, counting a take of
+the last cycle as done. The loop from issue to a free place is five cycles
+long and the queue holds five lines, so the port drains one line a cycle from
+a staging backlog.
 
 ``sch_a_done`` and its tag are registered from the take, so a demand read is
 reported in the cycle after the host takes it. Scrub slots are read for the
@@ -223,8 +226,10 @@ Scheduler port and error tracker
 
 The ``sch_cmd`` output register advances at each edge with ``sch_cmd_valid``
 and ``sch_cmd_ready`` high, and ``sch_cmd_ready`` drives its enables directly.
-When it is free it loads a pending reissue first, then a scrub write or scrub
-done, then a scrub read.
+When it is free or advancing it loads, of all the commands waiting at that
+edge, a pending reissue first, then a scrub write or scrub done, then a scrub
+read. A source learns of the load from a registered take in the next cycle,
+and its offer is masked in that cycle.
 
 The error tracker keeps a saturating 8-bit count for each of 160 devices
 (8 ranks, 2 subchannels, 10 devices). Each corrected demand return, when
@@ -408,10 +413,12 @@ Subchannel abort
 ----------------
 
 An abort starts at the rise of ``front_rst`` while ``core_rst`` is low, or in
-the cycle after a burst marked with a framing error has been popped into the
-line register. That burst pairs with its command like any other. Bursts already
-past cycle 0 finish normally, and every later burst of the subchannel is
-dropped and counted. Then both readies fall and the subchannel is swept:
+the cycle after a burst marked with a framing error has paired with a command
+in cycle 0. That burst is answered like any other. From that cycle on the
+command queue pairs no burst, so every later burst of the subchannel is dropped
+and counted. The abort state itself is entered when the marked burst reaches
+the tracker, and bursts already past cycle 0 finish normally. Then both
+readies fall and the subchannel is swept:
 
 1. The queued commands are fed into the pipeline in queue order, one in each
    cycle in which the decoder could take a line, each as a return with the
@@ -424,10 +431,12 @@ dropped and counted. Then both readies fall and the subchannel is swept:
 2. When the last command has passed cycle 3, each remaining head of the
    subchannel has its status rewritten with poison and the abort bit and is
    pushed, and its pending reissue flag is cleared. Its held returns are
-   released in order. A held return that is uncorrectable is ended like a head
-   instead of getting a reissue, since no retry can be pushed now. A head whose
-   reissue is still in the ``sch_cmd`` register is ended only after the
-   scheduler has taken that reissue (see Protocol models).
+   released in order, each with its own data and status. A held return that
+   is uncorrectable is ended like a head instead of getting a reissue, since
+   no retry can be pushed now. A reissue that is not yet in the ``sch_cmd``
+   register is dropped and never counted. The one head whose reissue is in the
+   ``sch_cmd`` register is skipped by the sweep until the scheduler has taken
+   that reissue (see Protocol models), and the other heads do not wait.
 3. The guard runs.
 
 The sweep therefore ends every read of the subchannel, in the order that the

@@ -140,6 +140,7 @@ module rrb #(
   // per-subchannel nets, index 0 is A
   logic [1:0]              front_rst;
   logic [1:0]              c0_valid;
+  logic [1:0]              c0_framing;
   logic [1:0][SIDE_W-1:0]  side_in;
   logic [1:0][SIDE_W-1:0]  side_out;
   logic [1:0]              dec_valid;
@@ -220,6 +221,7 @@ module rrb #(
     .scan_en      (scan_en),
     .front_rst    (front_rst[0]),
     .c0_valid     (c0_valid[0]),
+    .c0_framing   (c0_framing[0]),
     .side_in      (side_in[0]),
     .dec_valid    (dec_valid[0]),
     .dec_data     (dec_data[0]),
@@ -245,6 +247,7 @@ module rrb #(
     .scan_en      (scan_en),
     .front_rst    (front_rst[1]),
     .c0_valid     (c0_valid[1]),
+    .c0_framing   (c0_framing[1]),
     .side_in      (side_in[1]),
     .dec_valid    (dec_valid[1]),
     .dec_data     (dec_data[1]),
@@ -271,6 +274,7 @@ module rrb #(
     .aborting     (aborting[0]),
     .flush_enable (flush_enable[0]),
     .line_pop     (c0_valid[0]),
+    .line_framing (c0_framing[0]),
     .key_flush    (key_flush[0]),
     .key_has_cmd  (key_has_cmd[0]),
     .key_kind     (key_kind[0]),
@@ -296,6 +300,7 @@ module rrb #(
     .aborting     (aborting[1]),
     .flush_enable (flush_enable[1]),
     .line_pop     (c0_valid[1]),
+    .line_framing (c0_framing[1]),
     .key_flush    (key_flush[1]),
     .key_has_cmd  (key_has_cmd[1]),
     .key_kind     (key_kind[1]),
@@ -324,7 +329,6 @@ module rrb #(
     .framing_event     (framing_event[0]),
     .queue_idle        (queue_idle[0]),
     .tracker_empty     (tracker_empty[0]),
-    .reissue_held      (reissue_held[0]),
     .other_rd_ready    (rd_ready[1]),
     .queue_room        (queue_room[0]),
     .slot_room         (slot_room[0]),
@@ -344,7 +348,6 @@ module rrb #(
     .framing_event     (framing_event[1]),
     .queue_idle        (queue_idle[1]),
     .tracker_empty     (tracker_empty[1]),
-    .reissue_held      (reissue_held[1]),
     .other_rd_ready    (rd_ready[0]),
     .queue_room        (queue_room[1]),
     .slot_room         (slot_room[1]),
@@ -362,6 +365,7 @@ module rrb #(
   logic [11:0] reissue_tag;
   logic [33:0] reissue_addr;
   logic        reissue_take;
+  logic        reissue_waiting;
 
   rrb_retry_tracker u_tracker (
     .clk           (core_clk),
@@ -383,6 +387,7 @@ module rrb #(
     .aborting      (aborting),
     .flush_enable  (flush_enable),
     .sweep         (sweep),
+    .reissue_held  (reissue_held),
     .framing_event (framing_event),
     .sub_empty     (tracker_empty),
     .free_slot     (free_slot),
@@ -402,6 +407,7 @@ module rrb #(
     .reissue_tag   (reissue_tag),
     .reissue_addr  (reissue_addr),
     .reissue_take  (reissue_take),
+    .reissue_waiting(reissue_waiting),
     .corr_valid    (corr_valid),
     .corr_lane     (corr_lane),
     .corr_addr     (corr_addr),
@@ -584,6 +590,7 @@ module rrb #(
     .rst            (core_rst),
     .scan_en        (scan_en),
     .reissue_valid  (reissue_valid),
+    .reissue_waiting(reissue_waiting),
     .reissue_sub    (reissue_sub),
     .reissue_tag    (reissue_tag),
     .reissue_addr   (reissue_addr),

@@ -5,6 +5,9 @@
 // the burst leaves the decoder. During an abort no burst pairs, and once the
 // bursts paired before it have left the decoder, the head moves one entry a
 // cycle through the same registers as a flush, which the tracker answers.
+// Pairing stops in the cycle after a burst marked with a framing error has
+// paired, so every later burst is dropped, until the abort that the burst
+// starts in the tracker takes over.
 module rrb_cmd_queue (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +23,7 @@ module rrb_cmd_queue (
   input  logic        aborting,
   input  logic        flush_enable,
   input  logic        line_pop,
+  input  logic        line_framing,
 
   output logic        key_flush,
   output logic        key_has_cmd,
@@ -107,8 +111,22 @@ module rrb_cmd_queue (
   assign head_valid = (count != 6'd0);
   assign {head_kind, head_tag, head_addr} = entry[read_pointer];
 
+  // pairing stop after a marked burst
+  logic pair_open;
+  logic framing_stop;
+
+  assign pair_open = head_valid && !aborting && !framing_stop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framing_stop <= 1'b0;
+    end else begin
+      framing_stop <= !aborting && (framing_stop || (line_pop && line_framing && pair_open));
+    end
+  end
+
   assign flush_load = flush_enable && head_valid;
-  assign pop = head_valid && ((line_pop && !aborting) || flush_load);
+  assign pop = (line_pop && pair_open) || flush_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,7 +161,7 @@ module rrb_cmd_queue (
   );
 
   always_ff @(posedge line_key_clk) begin
-    line_key <= {(head_valid && !aborting) || flush_load, head_kind, head_tag, head_addr};
+    line_key <= {pair_open || flush_load, head_kind, head_tag, head_addr};
   end
 
   always_ff @(posedge clk) begin

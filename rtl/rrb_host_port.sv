@@ -1,9 +1,11 @@
 // Host port. Each cycle it reads at most one ready slot, demand lines first
 // and the subchannels in turn, and the line returns from the read registers
 // three cycles later, or two when its staging forwards it. Demand lines go
-// into a four-line output queue whose head is the host output register, and
+// into a five-line output queue whose head is the host output register, and
 // scrub lines go to the error tracker. Credits are counted from a registered
-// copy of the handshake, so host_ready reaches only the head's enables.
+// copy of the handshake, so host_ready reaches only the head's enables. A
+// place can be issued again five cycles after its read, so five places keep
+// one line leaving every cycle.
 module rrb_host_port (
   input  logic             clk,
   input  logic             rst,
@@ -48,6 +50,8 @@ module rrb_host_port (
 );
 
   localparam int LINE_W = 532;
+  localparam int PLACES = 5;
+  localparam int BEHIND = PLACES - 1;
 
   // handshake copies
   logic taken;
@@ -79,7 +83,8 @@ module rrb_host_port (
   logic       issue_scrub;
   logic       scrub_send;
 
-  assign credit = (occupancy != 3'd4);
+  // a take of the last cycle already counts
+  assign credit = (occupancy != 3'(PLACES)) || taken_q;
   assign scrub_credit = scrub_free_q && !scrub_busy && !scrub_wait;
 
   // Every term is a register, so the grant of one subchannel does not wait
@@ -170,19 +175,19 @@ module rrb_host_port (
   assign scrub_line_data = read_data[select];
 
   // output queue behind the head
-  logic [1:0]        queue_write;
-  logic [1:0]        queue_read;
-  logic [1:0]        queue_count;
+  logic [2:0]        queue_write;
+  logic [2:0]        queue_read;
+  logic [2:0]        queue_count;
   logic              queue_any;
-  logic [LINE_W-1:0] queue_entry [3];
+  logic [LINE_W-1:0] queue_entry [BEHIND];
   logic              head_load;
   logic              direct;
 
-  assign queue_any = (queue_count != 2'd0);
+  assign queue_any = (queue_count != 3'd0);
   assign head_load = !host_valid || host_ready;
   assign direct = head_load && !queue_any && incoming_line;
 
-  for (genvar index = 0; index < 3; index++) begin : g_queue
+  for (genvar index = 0; index < BEHIND; index++) begin : g_queue
     logic entry_clk;
     logic [LINE_W-1:0] stored;
 
@@ -190,7 +195,7 @@ module rrb_host_port (
     // straight to the head.
     rrb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (incoming_line && (queue_write == 2'(index))),
+      .enable     (incoming_line && (queue_write == 3'(index))),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -209,12 +214,12 @@ module rrb_host_port (
       queue_count <= '0;
     end else begin
       if (incoming_line && !direct) begin
-        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= (queue_write == 3'(BEHIND - 1)) ? 3'd0 : queue_write + 3'd1;
       end
       if (head_load && queue_any) begin
-        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+        queue_read <= (queue_read == 3'(BEHIND - 1)) ? 3'd0 : queue_read + 3'd1;
       end
-      queue_count <= queue_count + 2'(incoming_line && !direct) - 2'(head_load && queue_any);
+      queue_count <= queue_count + 3'(incoming_line && !direct) - 3'(head_load && queue_any);
     end
   end
 

@@ -19,6 +19,7 @@ module rrb_line_decoder #(
   input  logic              line_overflow,
   output logic              line_ready,
   output logic              c0_valid,
+  output logic              c0_framing,
   input  logic [SIDE_W-1:0] side_in,
 
   output logic              dec_valid,
@@ -78,6 +79,8 @@ module rrb_line_decoder #(
       line_flags_q <= {line_overflow, line_framing};
     end
   end
+
+  assign c0_framing = line_flags_q[0];
 
   // side band, sampled with the syndromes
   logic side_clk;

@@ -18,6 +18,7 @@ module rrb_phy_front #(
   output logic              front_rst,
 
   output logic              c0_valid,
+  output logic              c0_framing,
   input  logic [SIDE_W-1:0] side_in,
   output logic              dec_valid,
   output logic [511:0]      dec_data,
@@ -134,6 +135,7 @@ module rrb_phy_front #(
     .line_overflow(line_flags[1]),
     .line_ready   (line_ready),
     .c0_valid     (c0_valid),
+    .c0_framing   (c0_framing),
     .side_in      (side_in),
     .dec_valid    (dec_valid),
     .dec_data     (dec_data),

@@ -5,11 +5,12 @@
 // as they will be, and registered, so in cycle 3 a match is the registered
 // equality and the entry's valid bit. An entry is a head waiting for a
 // reissue or a line held behind the earlier entries of its key. Each held
-// entry points back at its predecessor, and in the cycle after that one is
-// freed it is marked for release. The release engine takes one marked entry a
-// cycle. An uncorrectable one becomes a head. Any other is registered, loaded
-// into its subchannel's action register, and pushed to the ready queue and
-// freed in the first cycle without a return on that subchannel.
+// entry points back at its predecessor and is marked for release when that
+// one is picked to leave, or in the cycle after it is freed. Each subchannel
+// picks one marked entry a cycle. An uncorrectable one becomes a head. Any
+// other is registered, loaded into its subchannel's action register, and
+// pushed to the ready queue and freed in the first cycle without a return on
+// that subchannel.
 module rrb_retry_tracker (
   input  logic             clk,
   input  logic             rst,
@@ -34,6 +35,7 @@ module rrb_retry_tracker (
   input  logic [1:0]       aborting,
   input  logic [1:0]       flush_enable,
   input  logic [1:0]       sweep,
+  input  logic [1:0]       reissue_held,
   output logic [1:0]       framing_event,
   output logic [1:0]       sub_empty,
 
@@ -59,6 +61,7 @@ module rrb_retry_tracker (
   output logic [11:0]      reissue_tag,
   output logic [33:0]      reissue_addr,
   input  logic             reissue_take,
+  output logic             reissue_waiting,
 
   // error counting and events
   output logic [1:0]       corr_valid,
@@ -114,65 +117,77 @@ module rrb_retry_tracker (
     free_found[1] = |entry_free;
   end
 
-  // release engine pick
-  logic [1:0]         action_valid;
-  logic [1:0][4:0]    action_index;
-  logic [1:0]         action_rewrite;
-  logic [1:0][7:0]    action_slot;
-  logic [1:0][11:0]   action_tag;
-  logic [1:0][7:0]    action_status;
-  logic [1:0]         return_valid;
-  logic [1:0]         action_free;
-  logic [ENTRIES-1:0] release_ready;
-  logic [ENTRIES-1:0] release_pick;
-  logic               release_found;
-  logic [4:0]         release_index;
-  logic               release_sub;
-  logic               release_to_head;
-  logic [1:0]         action_go;
+  // release engine, one pick a subchannel each cycle
+  logic [1:0]              action_valid;
+  logic [1:0][4:0]         action_index;
+  logic [1:0]              action_rewrite;
+  logic [1:0][7:0]         action_slot;
+  logic [1:0][11:0]        action_tag;
+  logic [1:0][7:0]         action_status;
+  logic [1:0]              return_valid;
+  logic [1:0]              action_go;
   logic [1:0][ENTRIES-1:0] action_freed;
+  logic [1:0][ENTRIES-1:0] release_pick_sub;
+  logic [ENTRIES-1:0]      release_pick;
+  logic [ENTRIES-1:0]      release_leave;
 
-  // A pick is registered before its action register is loaded. A subchannel
-  // takes a new pick only while both are empty, which keeps the compare out
-  // of the pick.
-  logic       pick_valid_q;
-  logic       pick_sub_q;
-  logic [4:0] pick_index_q;
+  // A pick is registered, then loaded into the action register; both move
+  // on together, so a subchannel can push one released entry every cycle.
+  logic [1:0]              pick_valid_q;
+  logic [1:0][4:0]         pick_index_q;
+  logic [1:0]              pick_move;
+  logic [1:0]              pick_open;
 
-  for (genvar sub = 0; sub < 2; sub++) begin : g_action_free
-    assign action_free[sub] = !action_valid[sub] && !(pick_valid_q && (pick_sub_q == 1'(sub)));
+  for (genvar sub = 0; sub < 2; sub++) begin : g_pick
+    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] first;
+    logic               found;
+    logic [4:0]         index_found;
+    logic               to_head;
+
+    assign pick_move[sub] = pick_valid_q[sub] && (!action_valid[sub] || action_go[sub]);
+    assign pick_open[sub] = !pick_valid_q[sub] || pick_move[sub];
+
+    always_comb begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        candidate[index] = entry_valid[index] && entry_release[index] && (entry_sub[index] == 1'(sub));
+      end
+    end
+
+    assign first = candidate & (~candidate + 1'b1);
+    assign found = |candidate;
+    assign release_pick_sub[sub] = pick_open[sub] ? first : '0;
+
+    always_comb begin
+      index_found = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        index_found = index_found | (first[index] ? 5'(index) : 5'd0);
+      end
+    end
+
+    assign to_head = entry_uncorr[index_found] && !aborting[sub];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pick_valid_q[sub] <= 1'b0;
+      end else if (pick_open[sub]) begin
+        pick_valid_q[sub] <= found && !to_head;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick_open[sub]) begin
+        pick_index_q[sub] <= index_found;
+      end
+    end
   end
+
+  assign release_pick = release_pick_sub[0] | release_pick_sub[1];
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      release_ready[index] = entry_valid[index] && entry_release[index] && action_free[entry_sub[index]];
+      release_leave[index] = release_pick[index] && !(entry_uncorr[index] && !aborting[entry_sub[index]]);
     end
-  end
-
-  assign release_pick = release_ready & (~release_ready + 1'b1);
-  assign release_found = |release_ready;
-
-  always_comb begin
-    release_index = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      release_index = release_index | (release_pick[index] ? 5'(index) : 5'd0);
-    end
-  end
-
-  assign release_sub = entry_sub[release_index];
-  assign release_to_head = entry_uncorr[release_index] && !aborting[release_sub];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pick_valid_q <= 1'b0;
-    end else begin
-      pick_valid_q <= release_found && !release_to_head;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_sub_q <= release_sub;
-    pick_index_q <= release_index;
   end
 
   // returns at cycle 3
@@ -337,13 +352,13 @@ module rrb_retry_tracker (
     assign push_early[sub] = line_valid[sub] || key_flush[sub] || action_valid[sub];
     assign busy[sub] = push_early[sub];
 
-    assign framing_event[sub] = use_line[sub] && has_cmd[sub] && line_framing[sub] && !aborting[sub] && !retry_drop[sub];
+    assign framing_event[sub] = use_line[sub] && has_cmd[sub] && line_framing[sub] && !aborting[sub];
 
     // release actions
     always_ff @(posedge clk) begin
       if (rst) begin
         action_valid[sub] <= 1'b0;
-      end else if (pick_valid_q && (pick_sub_q == 1'(sub))) begin
+      end else if (pick_move[sub]) begin
         action_valid[sub] <= 1'b1;
       end else if (action_go[sub]) begin
         action_valid[sub] <= 1'b0;
@@ -355,7 +370,7 @@ module rrb_retry_tracker (
 
     rrb_clock_gate u_action_gate (
       .clk        (clk),
-      .enable     (pick_valid_q && (pick_sub_q == 1'(sub))),
+      .enable     (pick_move[sub]),
       .test_enable(scan_en),
       .gated_clk  (action_clk)
     );
@@ -367,11 +382,11 @@ module rrb_retry_tracker (
     logic [1:0]  stored_count;
 
     always_ff @(posedge action_clk) begin
-      stored_index <= pick_index_q;
-      stored_rewrite <= entry_uncorr[pick_index_q];
-      stored_slot <= entry_slot[pick_index_q];
-      stored_tag <= entry_tag[pick_index_q];
-      stored_count <= entry_count[pick_index_q];
+      stored_index <= pick_index_q[sub];
+      stored_rewrite <= entry_uncorr[pick_index_q[sub]];
+      stored_slot <= entry_slot[pick_index_q[sub]];
+      stored_tag <= entry_tag[pick_index_q[sub]];
+      stored_count <= entry_count[pick_index_q[sub]];
     end
 
     assign action_index[sub] = stored_index;
@@ -424,9 +439,10 @@ module rrb_retry_tracker (
   // Reissue register: a pending head's index is moved into it, and its
   // pending bit cleared, while it is empty. Its fields are copied in the next
   // cycle, which keeps the 32-way select out of the scheduler port, and only
-  // then is it offered. The count goes up when the scheduler port takes it,
-  // and an abort of its subchannel drops it, since the sweep then ends the
-  // head.
+  // then is it offered. The scheduler port reports a take a cycle after it
+  // has loaded the reissue into the sch_cmd register, and the count goes up
+  // then. An abort of its subchannel drops a reissue not yet taken, since the
+  // sweep then ends the head.
   logic [ENTRIES-1:0] reissue_ready;
   logic               reissue_found;
   logic [4:0]         reissue_index;
@@ -459,11 +475,12 @@ module rrb_retry_tracker (
 
   assign reissue_load = reissue_found && !held_valid;
   assign reissue_valid = held_valid && held_ready && !aborting[reissue_sub];
+  assign reissue_waiting = held_valid || reissue_found;
   assign reissue_loaded = reissue_load ? reissue_first : '0;
 
   always_comb begin
     reissue_taken = '0;
-    reissue_taken[held_index] = reissue_valid && reissue_take;
+    reissue_taken[held_index] = reissue_take;
   end
 
   // the entry's fields stay fixed while it is valid
@@ -494,6 +511,15 @@ module rrb_retry_tracker (
     end
   end
 
+  // the head whose reissue is in the sch_cmd register, which the sweep skips
+  logic [4:0] sent_index;
+
+  always_ff @(posedge clk) begin
+    if (reissue_take) begin
+      sent_index <= held_index;
+    end
+  end
+
   logic held_clk;
 
   rrb_clock_gate u_held_gate (
@@ -515,9 +541,10 @@ module rrb_retry_tracker (
 
   assign freed = action_freed[0] | action_freed[1] | complete_freed[0] | complete_freed[1];
 
-  // Successors look at the entries freed in the previous cycle, which keeps
-  // the compare out of the chain logic. A line linked behind a tail in the
-  // tail's last cycle is then still marked.
+  // A successor is marked when its predecessor is picked to leave, or else
+  // in the cycle after the predecessor is freed, which keeps the compare out
+  // of the chain logic. The second covers a completed head and a line linked
+  // behind a tail that had already been picked.
   always_ff @(posedge clk) begin
     if (rst) begin
       freed_q <= '0;
@@ -533,6 +560,7 @@ module rrb_retry_tracker (
     logic       take_any;
     logic       taker;
     logic       prev_freed;
+    logic       prev_leaving;
     logic       swept;
     logic       picked;
     logic       to_head;
@@ -550,9 +578,11 @@ module rrb_retry_tracker (
     assign take_any = |take;
     assign taker = take[1];
     assign prev_freed = entry_has_prev[index] && freed_q[entry_prev[index]];
-    assign swept = entry_head[index] && sweep[entry_sub[index]];
+    assign prev_leaving = entry_has_prev[index] && release_leave[entry_prev[index]];
+    assign swept = entry_head[index] && sweep[entry_sub[index]]
+                && !(reissue_held[entry_sub[index]] && (sent_index == 5'(index)));
     assign picked = release_pick[index];
-    assign to_head = picked && release_to_head;
+    assign to_head = picked && !release_leave[index];
 
     rrb_clock_gate u_gate (
       .clk        (clk),
@@ -608,7 +638,7 @@ module rrb_retry_tracker (
         if (hold[0] && match_tail[0][index] || hold[1] && match_tail[1][index]) begin
           entry_has_next[index] <= 1'b1;
         end
-        if (prev_freed) begin
+        if (prev_freed || prev_leaving) begin
           entry_has_prev[index] <= 1'b0;
         end
 
@@ -617,7 +647,7 @@ module rrb_retry_tracker (
         if (picked) begin
           entry_release[index] <= 1'b0;
           entry_head[index] <= to_head;
-        end else if (prev_freed || swept) begin
+        end else if (prev_freed || prev_leaving || swept) begin
           entry_release[index] <= 1'b1;
         end
 

@@ -1,14 +1,16 @@
-// Scheduler command port. It picks a reissue, then a scrub completion, then a
-// scrub read, into an output register that advances on sch_cmd_valid and
-// sch_cmd_ready, with a spare register behind it. Sources are acknowledged
-// only while the spare is empty, so sch_cmd_ready reaches only the enables
-// and a command can still leave every cycle.
+// Scheduler command port. At each edge at which the sch_cmd register is free
+// or advancing, it loads the waiting command of highest priority: a reissue,
+// then a scrub completion, then a scrub read. A head still waiting in the
+// tracker for its reissue register holds the scrubs back. The source learns
+// of the load a cycle later, through a registered take, so sch_cmd_ready
+// reaches only the enables, and its offer is masked in that cycle.
 module rrb_sched_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
 
   input  logic         reissue_valid,
+  input  logic         reissue_waiting,
   input  logic         reissue_sub,
   input  logic [11:0]  reissue_tag,
   input  logic [33:0]  reissue_addr,
@@ -46,40 +48,42 @@ module rrb_sched_port (
   localparam logic [1:0] OP_SCRUB_DONE = 2'd3;
 
   // pick
-  logic        spare_valid;
-  logic [1:0]  spare_op;
-  logic        spare_sub;
-  logic [11:0] spare_tag;
-  logic [33:0] spare_addr;
+  logic        reissue_taken_q;
+  logic        cmp_taken_q;
+  logic        read_taken_q;
+  logic        offer_reissue;
+  logic        offer_cmp;
+  logic        offer_read;
+  logic        pick_reissue;
   logic        pick_cmp;
   logic        pick_read;
+  logic        pick_any;
   logic        pick_write;
-  logic        accept;
   logic [1:0]  pick_op;
   logic        pick_sub;
   logic [11:0] pick_tag;
   logic [33:0] pick_addr;
   logic        advance;
+  logic        load;
   logic        output_valid;
 
-  assign pick_cmp = !reissue_valid && scrub_cmp_valid;
-  assign pick_read = !reissue_valid && !scrub_cmp_valid && scrub_rd_valid;
+  assign offer_reissue = reissue_valid && !reissue_taken_q;
+  assign offer_cmp = scrub_cmp_valid && !cmp_taken_q;
+  assign offer_read = scrub_rd_valid && !read_taken_q;
+
+  assign pick_reissue = offer_reissue;
+  assign pick_cmp = !reissue_waiting && offer_cmp;
+  assign pick_read = !reissue_waiting && !offer_cmp && offer_read;
+  assign pick_any = pick_reissue || pick_cmp || pick_read;
   assign pick_write = pick_cmp && scrub_cmp_write;
 
-  // The spare has no codeword, so a scrub write is taken only into an empty
-  // output register.
-  assign accept = !spare_valid && (reissue_valid || pick_read || (pick_cmp && (!pick_write || !output_valid)));
-  assign reissue_take = accept && reissue_valid;
-  assign scrub_cmp_ready = accept && pick_cmp;
-  assign scrub_rd_ready = accept && pick_read;
-
   always_comb begin
-    if (reissue_valid) begin
+    if (pick_reissue) begin
       pick_op = OP_REISSUE;
       pick_sub = reissue_sub;
       pick_tag = reissue_tag;
       pick_addr = reissue_addr;
-    end else if (scrub_cmp_valid) begin
+    end else if (pick_cmp) begin
       pick_op = scrub_cmp_write ? OP_SCRUB_WRITE : OP_SCRUB_DONE;
       pick_sub = scrub_cmp_sub;
       pick_tag = {10'd0, scrub_cmp_id};
@@ -92,50 +96,34 @@ module rrb_sched_port (
     end
   end
 
-  // Output and spare registers. The port's valid flop has an internal twin,
-  // so the port drives nothing inside the block.
+  // Output register. The port's valid flop has an internal twin, so the port
+  // drives nothing inside the block.
   assign advance = !output_valid || sch_cmd_ready;
+  assign load = advance && pick_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sch_cmd_valid <= 1'b0;
       output_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      reissue_taken_q <= 1'b0;
+      cmp_taken_q <= 1'b0;
+      read_taken_q <= 1'b0;
       ev_reissue <= 1'b0;
     end else begin
       if (advance) begin
-        sch_cmd_valid <= spare_valid || accept;
-        output_valid <= spare_valid || accept;
-        spare_valid <= 1'b0;
-      end else if (accept) begin
-        spare_valid <= 1'b1;
+        sch_cmd_valid <= pick_any;
+        output_valid <= pick_any;
       end
-      ev_reissue <= reissue_take;
+      reissue_taken_q <= load && pick_reissue;
+      cmp_taken_q <= load && pick_cmp;
+      read_taken_q <= load && pick_read;
+      ev_reissue <= load && pick_reissue;
     end
   end
 
-  logic spare_clk;
-
-  rrb_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (accept || rst),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    if (rst) begin
-      spare_op <= OP_REISSUE;
-      spare_sub <= 1'b0;
-      spare_tag <= '0;
-      spare_addr <= '0;
-    end else begin
-      spare_op <= pick_op;
-      spare_sub <= pick_sub;
-      spare_tag <= pick_tag;
-      spare_addr <= pick_addr;
-    end
-  end
+  assign reissue_take = reissue_taken_q;
+  assign scrub_cmp_ready = cmp_taken_q;
+  assign scrub_rd_ready = read_taken_q;
 
   // Loaded only with a command, so the fields never take an idle source's
   // unknown value.
@@ -143,7 +131,7 @@ module rrb_sched_port (
 
   rrb_clock_gate u_fields_gate (
     .clk        (clk),
-    .enable     ((advance && (spare_valid || accept)) || rst),
+    .enable     (load || rst),
     .test_enable(scan_en),
     .gated_clk  (fields_clk)
   );
@@ -154,11 +142,6 @@ module rrb_sched_port (
       sch_cmd_sub <= 1'b0;
       sch_cmd_tag <= '0;
       sch_cmd_addr <= '0;
-    end else if (spare_valid) begin
-      sch_cmd_op <= spare_op;
-      sch_cmd_sub <= spare_sub;
-      sch_cmd_tag <= spare_tag;
-      sch_cmd_addr <= spare_addr;
     end else begin
       sch_cmd_op <= pick_op;
       sch_cmd_sub <= pick_sub;
@@ -167,10 +150,9 @@ module rrb_sched_port (
     end
   end
 
-  // reissues not yet taken by the scheduler, per subchannel
+  // reissues in the sch_cmd register, per subchannel
   for (genvar sub = 0; sub < 2; sub++) begin : g_held
-    assign reissue_held[sub] = (output_valid && (sch_cmd_op == OP_REISSUE) && (sch_cmd_sub == 1'(sub)))
-                            || (spare_valid && (spare_op == OP_REISSUE) && (spare_sub == 1'(sub)));
+    assign reissue_held[sub] = output_valid && (sch_cmd_op == OP_REISSUE) && (sch_cmd_sub == 1'(sub));
   end
 
   // codeword, zero except for a scrub write
@@ -186,7 +168,7 @@ module rrb_sched_port (
     );
 
     always_ff @(posedge lane_clk) begin
-      stored <= (!rst && !spare_valid && accept && pick_write) ? scrub_cmp_data[64*lane +: 64] : 64'd0;
+      stored <= (!rst && pick_write) ? scrub_cmp_data[64*lane +: 64] : 64'd0;
     end
 
     assign sch_cmd_data[64*lane +: 64] = stored;

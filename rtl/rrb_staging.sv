@@ -302,13 +302,14 @@ module rrb_staging (
     end
   end
 
-  // The head is fresh while the write registers still hold its line: it
-  // came straight from a returning line, and nothing has loaded them since.
+  // The head is fresh while the write registers still hold its line: it was
+  // written to its slot in the cycle of its push, and nothing has loaded them
+  // since. A release that rewrites nothing leaves them with another line.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_fresh <= 1'b0;
     end else if (head_take) begin
-      ready_fresh <= bypass && line_valid;
+      ready_fresh <= bypass && write_valid;
     end else if (push_early) begin
       ready_fresh <= 1'b0;
     end

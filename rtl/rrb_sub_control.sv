@@ -13,7 +13,6 @@ module rrb_sub_control (
   input  logic framing_event,
   input  logic queue_idle,
   input  logic tracker_empty,
-  input  logic reissue_held,
 
   input  logic       other_rd_ready,
   input  logic [1:0] queue_room,
@@ -134,10 +133,8 @@ module rrb_sub_control (
   end
 
   // Heads are swept once every queued command has been answered, so that
-  // answers to queued retries reach their heads first. A reissue still
-  // waiting in the command port holds the sweep until the scheduler takes
-  // it, because its head must not end before that.
-  assign sweep = (state == DRAIN) && !reissue_held;
+  // answers to queued retries reach their heads first.
+  assign sweep = (state == DRAIN);
 
   // readies
   logic running;

@@ -19,6 +19,16 @@ sdc = ["constraints/rrb_func.sdc"]
 name = "shift"
 sdc = ["constraints/rrb_shift.sdc"]
 
+[[extra_bench]]
+top = "rrb_abort_tb"
+files = ["tb/rrb_tb_pkg.sv", "tests/rrb_abort_tb.sv"]
+plusargs = ["+test=held_after_abort", "+test=abort_start", "+test=cancelled_reissue", "+test=deep_tracker"]
+
+[[extra_bench]]
+top = "rrb_order_tb"
+files = ["tb/rrb_tb_pkg.sv", "tests/rrb_order_tb.sv"]
+plusargs = ["+test=release_walk", "+test=cmd_order", "+test=host_drain"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
