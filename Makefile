@@ -76,7 +76,7 @@ check_floorplan_bad: $(RRB)/9_detail_place.def
 	    $(RRB)/9_detail_place.def > $(BUILD)/bad_floorplan/turned.def
 	@! cmp -s $(RRB)/9_detail_place.def $(BUILD)/bad_floorplan/turned.def || { echo "no macro was turned"; exit 1; }
 	@if $(PYTHON) scripts/check_floorplan.py --build $(RRB) --def $(BUILD)/bad_floorplan/turned.def \
-	    --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt > $(BUILD)/bad_floorplan/check.log 2>&1; then \
+	    --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt --pending signoff/pending > $(BUILD)/bad_floorplan/check.log 2>&1; then \
 	    echo "floorplan check passed a turned macro"; exit 1; \
 	else \
 	    grep "macro orientation" $(BUILD)/bad_floorplan/check.log; \

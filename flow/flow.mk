@@ -80,7 +80,7 @@ $(RRB)/rrb_placed.png: $(RRB)/9_detail_place.odb flow/picture.tcl
 	$(call run_stage,10_picture,$(PICTURE) flow/picture.tcl)
 
 check_floorplan: $(RRB)/9_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --build $(RRB) --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt
+	$(PYTHON) scripts/check_floorplan.py --build $(RRB) --settings $(LAYOUT_SETTINGS) --pin-order flow/pin_order.txt --pending signoff/pending
 
 $(RRB)/10_tree.odb: $(RRB)/9_detail_place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,10_cts,$(LAYOUT) flow/cts.tcl)

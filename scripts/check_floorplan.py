@@ -157,13 +157,41 @@ def read_pin_order(path):
 
 
 class Report:
-    def __init__(self):
+    """A failed item whose key (floorplan/NAME, spaces as underscores) is a row of the pending list is
+    printed as a listed miss and does not fail the run; a listed item that passes fails it, so that the
+    row is removed."""
+
+    def __init__(self, listed=()):
         self.failures = 0
+        self.misses = 0
+        self.listed = set(listed)
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-        if not passed:
+        key = "floorplan/" + name.replace(" ", "_")
+        if passed and key in self.listed:
+            print(f"FAIL  {name}: {detail} (passes, but {key} is still listed as pending)")
             self.failures += 1
+        elif passed:
+            print(f"PASS  {name}: {detail}")
+        elif key in self.listed:
+            print(f"MISS  {name}: {detail} (listed as pending under {key})")
+            self.misses += 1
+        else:
+            print(f"FAIL  {name}: {detail}")
+            self.failures += 1
+
+
+def read_pending(path):
+    if not path:
+        return set()
+    keys = set()
+    for line in read_text(path).splitlines():
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#") and fields[0].startswith("floorplan/"):
+            if len(fields) < 2 or not fields[1].strip():
+                raise Unreadable(f"{path}: row {fields[0]} gives no figure and reason")
+            keys.add(fields[0])
+    return keys
 
 
 def core_box(rows):
@@ -459,13 +487,18 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF after the scan swap (default: BUILD/2_scan_swap.def)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
+    parser.add_argument("--pending", help="pending list whose floorplan/ rows are listed misses")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     arguments = parser.parse_args()
     placed_path = arguments.placed or os.path.join(arguments.build, "9_detail_place.def")
     floorplan_path = arguments.floorplan_def or os.path.join(arguments.build, "2_scan_swap.def")
 
-    report = Report()
+    try:
+        report = Report(read_pending(arguments.pending))
+    except Unreadable as error:
+        print(f"ERROR  {error}")
+        return 2
     try:
         settings = read_settings(arguments.settings)
         flavours = settings.get("flavours", "").split()
@@ -490,7 +523,12 @@ def main():
     except Unreadable as error:
         print(f"ERROR  {error}")
         return 2
-    print(f"{report.failures} failed" if report.failures else "floorplan and scan plan held")
+    if report.failures:
+        print(f"{report.failures} failed, {report.misses} listed as pending")
+    elif report.misses:
+        print(f"floorplan and scan plan held except {report.misses} listed as pending")
+    else:
+        print("floorplan and scan plan held")
     return 1 if report.failures else 0
 
 
