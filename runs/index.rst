@@ -32,6 +32,8 @@ routed-eighth (k3)           GDS        -2.6      -0.003    +0.4 FF      0      
                                                             -1.1 shift
 routed-ninth (n8, release    GDS        +14.3     0         +5.96 FF     0             0    68%
 1.2 layout)                                                 both modes
+routed-tenth (b5, commit     GDS        +0.5      0         +5.11 FF     0             0    69%
+40e7f3e, RTL repairs)                                       both modes
 ===========================  =========  ========  ========  ===========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -58,4 +60,9 @@ lists its trial builds c1 to k3 in its record; its row is k3, the layout of
 commit 008a420 (picture ``layout-eighth-k3.png``), with sign-off's slack (``--only slack``) and DRC (``--only
 drc``), and the flow's utilisation. The ninth pass (``routed-ninth.rst``)
 lists trials n1 to n10; its row is n8, the layout of commit ee6beee and of
-release 1.2, with sign-off's slack, DRC and the flow's utilisation.
+release 1.2, with sign-off's slack, DRC and the flow's utilisation. The tenth pass
+(``routed-tenth.rst``) lays out the RTL repairs of commit 40e7f3e; its row is
+b5, with the whole run's slack and DRC (excerpt ``signoff-tenth.txt``) and
+the reports ``cell-report-tenth-b5.txt``, ``clock-report-tenth.txt``,
+``lane-report-tenth.txt``, ``views-check-tenth.txt`` and the picture
+``layout-tenth-b5.png``.
