@@ -10,25 +10,25 @@ spine and lands its supply grid on the block's M9 straps. These notes, with the
 views listed at the end, are meant to be enough to place and time the four
 instances without opening the block.
 
-The figures come from the layout of release 1.2, which the flow of commit
-ee6beee and every later commit builds; ``make signoff`` in a clean clone of
-commit 3386f5f built it again byte for byte (build folder ``build/rrb`` of
-that clone). Each figure names the run that made it. These runs recur:
+The figures come from the layout of commit 40e7f3e (build b5,
+``runs/routed-tenth.rst``), in which the block was repaired in the RTL and laid
+out anew with the same flow (build folder ``build/rrb``). Each figure names the
+run that made it. These runs recur:
 
-* the release 1.2 runs in that clone: ``signoff run signoff/rrb.toml --only
-  slack,power,size,routing,exceptions,constrained,goals --record -j 4`` (the
-  record run), then the run with the release bars (``runs/routed-ninth.rst``),
-* ``make clock_report`` and ``make lane_report`` in that clone
+* the whole sign-off run on build b5, ``signoff run signoff/rrb.toml --record``
+  into ``build/signoff/rrb`` (the record run),
+* ``make clock_report`` and ``make lane_report`` on build b5
   (``scripts/clock_report.tcl`` on its ``final.def`` and ``final.spef``, late
-  arrivals at SS and FF),
+  arrivals at SS and FF, in ``runs/clock-report-tenth.txt`` and
+  ``runs/lane-report-tenth.txt``),
 * sign-off's timing tables of the record run, read by
   ``scripts/signoff_figures.py``: sink latencies at SS, TT and FF (midway
   between the early and the late arrival) and the worst slack of each port
   group.
 
 The outline, pins and straps are release 1.1's, which the flow keeps fixed
-(``make check_outline``: 0 failures against ``flow/outline_1.1.txt`` on the
-release 1.2 layout); the scan chains were stitched anew.
+(``make check_outline``: 0 failures against ``flow/outline_1.1.txt`` on
+build b5); the scan chains were stitched anew.
 
 Outline and placement
 ---------------------
@@ -164,7 +164,7 @@ south-west corner and 2.286 um below the north-west corner (in MY, at the same
 height on the east edge). ``core_rst_n`` is the pin below it, at 149.580 um.
 The pin drives the clock mux with no buffer in between. From the mux a trunk
 of SLVT buffers carries the clock to the centroid of the CK_CORE registers
-(159.4, 93.5 um), and the tree below it reaches 22,910 sinks (22,874
+(160.3, 92.7 um), and the tree below it reaches 23,409 sinks (23,373
 registers, the 148 spare flops among them, and the 36 macros).
 
 The chip's spine balances against the block's mean arrival. The block's port
@@ -174,44 +174,42 @@ mean over the registers alone, which moves it by less than 0.1 ps. To keep the
 budgets as derived, the spine must deliver the edge to the ``ck_core`` pin of
 each instance M earlier than to the chip's own registers that exchange data
 with it (the scheduler and host side). We balance at TT. At SS and FF the mean
-is 65.7 ps later and 34.1 ps earlier than at TT, and the chip's timing with the
+is 64.8 ps later and 33.9 ps earlier than at TT, and the chip's timing with the
 Liberty views shows what that offset leaves. Sign-off checks that the CK_CORE
-registers on port paths lie within 33 ps of the mean: in the release run
-three of the 1,361 do not at SS (up to 34.5 ps, ``u_host_port.ev_poisoned``
-at 357.8 ps against a mean of 323.3 ps), which fails the check
-(``runs/signoff-release-1.2.txt``).
+registers on port paths lie within 33.3 ps of the mean (group ``clocks``):
+at most 28.0 ps at SS, 25.5 ps at TT and 24.4 ps at FF, 1,366 registers.
 
 Insertion is the latest sink latency, spread the range of the latencies and M
 their mean, all in ps from the clock's pin, as sign-off's timing tables of the
 record run list them (midway between the early and the late arrival). ``make
-clock_report`` reads the late arrivals instead: CK_CORE 398.1 ps insertion and
-101.7 ps spread at SS, 280.7 and 79.6 ps at FF, which miss the specification's
-380 and 60 ps (``runs/routed-ninth.rst``); RDCLK_A 210.2 and 29.9 ps at SS,
-RDCLK_B 206.2 and 24.7 ps.
+clock_report`` reads the late arrivals instead: CK_CORE 384.6 ps insertion and
+64.7 ps spread at SS, which miss the specification's 380 and 60 ps, and 276.5
+and 56.7 ps at FF (``runs/clock-report-tenth.txt``); RDCLK_A 220.8 and 26.3 ps
+at SS, RDCLK_B 210.5 and 26.8 ps.
 
 ========  ======  =========  ======  =====
 Clock     Corner  Insertion  Spread  M
 ========  ======  =========  ======  =====
-CK_CORE   SS      368.7      100.4   323.3
-CK_CORE   TT      296.3      84.6    257.6
-CK_CORE   FF      259.4      77.2    223.5
-RDCLK_A   SS      193.8      12.0    189.1
-RDCLK_A   TT      147.4      15.7    142.7
-RDCLK_A   FF      123.3      18.2    118.4
-RDCLK_B   SS      187.0      11.0    180.7
-RDCLK_B   TT      141.4      10.8    135.9
-RDCLK_B   FF      120.6      14.6    112.8
-RING_CLK  SS      195.1      3.7     192.2
-RING_CLK  TT      146.1      2.6     145.1
-RING_CLK  FF      122.1      4.3     121.2
+CK_CORE   SS      358.6      64.0    326.4
+CK_CORE   TT      293.2      58.4    261.6
+CK_CORE   FF      258.9      56.7    227.7
+RDCLK_A   SS      203.2      12.5    194.8
+RDCLK_A   TT      153.3      11.9    145.5
+RDCLK_A   FF      128.5      14.6    120.2
+RDCLK_B   SS      194.9      13.5    187.1
+RDCLK_B   TT      149.1      11.7    142.0
+RDCLK_B   FF      125.2      12.8    118.5
+RING_CLK  SS      166.5      2.8     164.7
+RING_CLK  TT      125.1      1.9     124.2
+RING_CLK  FF      104.3      2.5     103.4
 ========  ======  =========  ======  =====
 
-The CK_CORE tree misses the specification's skew of 60 ps at every corner and
-its insertion of 380 ps at SS in the late arrivals. For the chip that means a
-wider spread of the block's own registers around M; the port budgets count
-from M and the port registers' offsets from it are checked (above), so the
-chip's balancing against M stands except for the three port registers
-above.
+The CK_CORE tree misses the specification's skew of 60 ps and its insertion
+of 380 ps at SS, the skew both in the timing tables and in the late arrivals,
+the insertion in the late arrivals only. At TT and FF it meets both. For the
+chip that means a wider spread of the block's own registers around M at SS.
+The port budgets count from M, and the port registers' offsets from it are
+within the check (above).
 
 RDCLK_A and RDCLK_B are the PHY's forwarded clocks. Each enters on M5 in the
 middle of its ten lanes (``rdclk_a`` at x = 83.100 um, ``rdclk_b`` at 245.436
@@ -221,41 +219,40 @@ edge of RDCLK at the ``rdclk`` pin (Maoming-RRB interface, section PHY bursts).
 The chip's wiring from the PHY therefore has to keep each lane and its
 forwarded clock matched, so that this window holds at the pins. The capture
 flops sample on the falling edge, which reaches them 625 ps plus the lane's
-insertion after the rising edge at the pin, about 802 to 816 ps at SS. Beyond
-the window the block leaves 102.7 ps of setup (FF, lane B4) and 465.3 ps of
-hold (SS, lane A6) at the PHY pins (``make lane_report`` in the release 1.2
-clone). That is margin and not a budget for the chip.
+insertion after the rising edge at the pin, about 809 to 821 ps at SS. Beyond
+the window the block leaves 107.5 ps of setup (FF, lanes B0 and B1) and 465.5
+ps of hold (SS, lane A1) at the PHY pins (``make lane_report`` on build b5).
+That is margin and not a budget for the chip.
 
 The per-lane figures are taken at the capture flops. Insertion at SS, spread
-(worse of SS and FF) and setup slack are from ``make lane_report`` in the
-release 1.2 clone (late arrivals), and insertion at TT from sign-off's timing
-tables of the record run (midway between early and late). Across the ten
-lanes the capture arrivals span 12.2 ps on A and 5.1 ps on B at SS (limit
-60 ps).
+(worse of SS and FF) and setup slack are from ``make lane_report`` on build
+b5 (late arrivals), and insertion at TT from sign-off's timing tables of the
+record run (midway between early and late). Across the ten lanes the capture
+arrivals span 3.3 ps on A and 6.3 ps on B at SS (limit 60 ps).
 
 ====  ============  ============  ======  ========  ========
 Lane  Ins. SS (ps)  Ins. TT (ps)  Spread  Setup SS  Setup FF
 ====  ============  ============  ======  ========  ========
-A0    179.5         133.4         1.8     143.9     103.1
-A1    179.1         133.2         1.3     143.9     103.4
-A2    182.7         136.2         3.8     144.8     103.6
-A3    182.8         136.1         2.3     141.2     104.6
-A4    189.5         141.2         6.5     144.4     106.6
-A5    190.8         142.7         2.2     145.7     109.1
-A6    190.0         142.9         1.4     144.8     110.1
-A7    190.7         143.7         4.2     146.9     109.5
-A8    189.3         142.0         1.4     143.5     108.8
-A9    189.3         142.5         0.8     143.6     109.9
-B0    177.5         132.7         1.3     142.3     104.5
-B1    178.8         133.7         2.4     142.2     104.3
-B2    179.7         133.7         1.7     143.1     104.5
-B3    180.4         135.2         4.3     143.5     103.6
-B4    180.2         136.1         4.2     139.4     102.7
-B5    181.9         135.0         2.1     140.2     103.1
-B6    182.2         135.5         1.3     142.1     104.9
-B7    179.9         135.6         1.9     141.5     106.2
-B8    179.6         135.3         2.6     140.3     105.9
-B9    178.2         134.6         1.5     140.9     106.2
+A0    193.0         143.5         0.9     143.9     109.6
+A1    194.7         143.5         1.7     146.4     110.0
+A2    193.6         142.5         1.2     147.2     109.4
+A3    194.2         143.2         2.2     147.0     109.4
+A4    194.4         144.1         1.4     146.8     110.1
+A5    194.4         144.2         2.0     146.5     110.5
+A6    194.6         144.4         1.1     146.8     109.9
+A7    195.4         144.6         1.9     144.8     109.2
+A8    195.8         145.4         1.7     147.3     110.7
+A9    192.9         143.6         0.5     145.6     110.2
+B0    183.8         138.9         1.0     140.2     107.5
+B1    184.4         139.2         1.4     141.4     107.5
+B2    186.0         140.9         2.3     141.6     107.6
+B3    189.3         143.6         3.5     144.9     108.9
+B4    187.3         142.1         2.2     144.6     108.3
+B5    186.8         141.1         0.9     145.3     109.0
+B6    190.0         142.3         2.3     143.2     108.9
+B7    189.6         142.4         2.9     142.0     107.6
+B8    187.8         141.7         2.2     141.9     107.7
+B9    185.4         140.9         1.9     141.4     108.4
 ====  ============  ============  ======  ========  ========
 
 Port budgets
@@ -272,39 +269,40 @@ at SS, TT and FF (``scripts/signoff_figures.py``).
 =============  ===  =========  ===============  =====================  ===================
 Interface      Dir  Max / min  Against          Setup SS / TT / FF     Hold SS / TT / FF
 =============  ===  =========  ===============  =====================  ===================
-host           in   267 / 0    CK_CORE mean     15.1 / 112.1 / 159.5   101.1 / 60.9 / 30.8
-host           out  267 / 0    CK_CORE mean     138.0 / 211.6 / 254.8  190.3 / 132.3 / 99.5
-scheduler      in   333 / 0    CK_CORE mean     14.8 / 106.4 / 153.5   85.6 / 50.5 / 23.3
-scheduler      out  333 / 0    CK_CORE mean     43.0 / 123.6 / 169.0   123.7 / 85.0 / 64.3
-ring           in   4000 / 0   RING_CLK mean    5322 / 5451 / 5520     100.4 / 71.4 / 46.8
-ring           out  4000 / 0   RING_CLK mean    5410 / 5510 / 5565     180.9 / 117.5 / 81.4
-PHY A          in   560 / 60   RDCLK_A at pin   141.2 / 116.6 / 103.1  465.3 / 519.4 / 549.7
-PHY B          in   560 / 60   RDCLK_B at pin   139.4 / 114.8 / 102.7  474.6 / 526.6 / 555.6
+host           in   267 / 0    CK_CORE mean     0.5 / 89.8 / 139.8     95.4 / 59.0 / 35.2
+host           out  267 / 0    CK_CORE mean     111.0 / 196.3 / 243.5  210.6 / 147.4 / 109.9
+scheduler      in   333 / 0    CK_CORE mean     2.5 / 85.5 / 132.4     102.1 / 61.3 / 35.1
+scheduler      out  333 / 0    CK_CORE mean     55.7 / 131.5 / 165.5   111.0 / 77.5 / 57.3
+ring           in   4000 / 0   RING_CLK mean    5327 / 5456 / 5526     75.1 / 54.6 / 40.3
+ring           out  4000 / 0   RING_CLK mean    5384 / 5493 / 5553     191.2 / 124.6 / 87.5
+PHY A          in   560 / 60   RDCLK_A at pin   143.9 / 120.7 / 109.2  465.5 / 519.9 / 549.6
+PHY B          in   560 / 60   RDCLK_B at pin   140.1 / 117.9 / 107.5  470.1 / 522.8 / 550.7
 =============  ===  =========  ===============  =====================  ===================
 
 The scheduler's read inputs now end at edge registers (above), and the worst
 scheduler input at SS is ``sch_cmd_ready``, which drives the command port's
-register enables; the host input is ``host_ready`` in the same way. Both have
-about 15 ps at SS, so their 267 and 333 ps budgets are hard limits for the
-chip. Sign-off's slack check passed in both modes at every corner.
+register enables; the host input is ``host_ready`` in the same way. At SS
+``host_ready`` has 0.5 ps and ``sch_cmd_ready`` 2.5 ps, so their 267 and 333 ps
+budgets are hard limits for the chip. No path in sign-off's timing tables has
+negative slack, in either mode at any corner.
 
 What the chip must deliver, in ps after the edge at the block's clock pin, is
 the budget moved by M. An input must arrive no earlier than M and no later
 than M plus its budget. An output changes no earlier than M and is stable at
 the latest M + 646 - D for a budget D (M + 9,700 - D on the ring), and the
 chip then has D ps to its own register, counted to the next edge at M. The
-table takes M from sign-off's timing tables of the record run: 323, 258 and
-224 ps for CK_CORE and 192, 145 and 121 ps for RING_CLK at SS, TT and FF.
+table takes M from sign-off's timing tables of the record run: 326, 262 and
+228 ps for CK_CORE and 165, 124 and 103 ps for RING_CLK at SS, TT and FF.
 
 ==============  ==========  ==========  ==========
 Window at pin   SS          TT          FF
 ==============  ==========  ==========  ==========
-host in         323 - 590   258 - 525   224 - 491
-scheduler in    323 - 656   258 - 591   224 - 557
-host out        by 702      by 637      by 603
-scheduler out   by 636      by 571      by 537
-ring in         192 - 4192  145 - 4145  121 - 4121
-ring out        by 5892     by 5845     by 5821
+host in         326 - 593   262 - 529   228 - 495
+scheduler in    326 - 659   262 - 595   228 - 561
+host out        by 705      by 641      by 607
+scheduler out   by 639      by 575      by 541
+ring in         165 - 4165  124 - 4124  103 - 4103
+ring out        by 5865     by 5824     by 5803
 PHY in          560 - 1310  560 - 1310  560 - 1310
 ==============  ==========  ==========  ==========
 
@@ -343,36 +341,39 @@ south edges. The instance pitches recommended under Outline and placement put
 all straps of the four instances on one 10.8 um grid, so that one chip M9 grid
 can continue every strap.
 
-The IR figures below are from the release 1.2 run with the release bars. The
-IR check fed each net at all of its M9 pin shapes (90 per net, three per
-strap) at the ideal supply along each strap's full length. It ran at TT
+The IR figures below are from the record run on build b5
+(``build/signoff/rrb/ir``). The IR check fed each net at all of its M9 pin
+shapes (90 per net, three per strap) at the ideal supply along each strap's
+full length. It ran at TT
 (0.7 V) with the power of the functional workload (``[power]`` in
-``signoff/rrb.toml``, mode ``func``, workload ``test=workload``), 303.4 mW per
+``signoff/rrb.toml``, mode ``func``, workload ``test=workload``), 305.6 mW per
 instance in the record run, of which 258.4 mW is the macros (150.4 mW of
 their Liberty power in sign-off's per-instance table and the 3 mW per macro
-of the specification) and 45.0 mW the cells (``runs/cell-report-release-1.2.txt``).
+of the specification) and 47.2 mW the cells (``runs/cell-report-tenth-b5.txt``).
 That power is an estimate, because the macros' share comes from their
 Liberty view and the specification's figure.
 
 ====  =====================  ==============================================
 Net   Static drop at TT      Worst point
 ====  =====================  ==============================================
-VDD   8.53 mV (1.22% of      the supply pin of staging macro
-      0.7 V)                 ``u_staging_b.u_bank0_data2`` at (231.38, 54.00)
-VSS   8.33 mV (1.19% of      the supply pin of staging macro
-      0.7 V)                 ``u_staging_a.u_bank1_data6`` at (97.73, 101.14)
+VDD   9.75 mV (1.39% of      the M1 rail at logic cell ``_127021_``
+      0.7 V)                 (OAI21x1) at (134.19, 63.99)
+VSS   10.50 mV (1.50% of     the M1 rail at CK_CORE tree buffer
+      0.7 V)                 ``clkbuf_3_3__f_ck_core_trunk_2_out`` at
+                             (250.13, 61.02)
 ====  =====================  ==============================================
 
 The Maoming-RRB specification (section Power plan) sets the limit at 3% per
 rail at the slow corner's 0.63 V, so each rail may drop 18.9 mV from the
 block's M9 pins to its cells. That is the block's own share, and the chip's
-grid above the M9 pins has a share of its own. The block's static drop of 8.53
-mV on the worse rail is 1.35% of 0.63 V and well inside its share. If the chip
-holds one 3% budget from its bumps to the cells instead, the block takes 8.53
-of the 18.9 mV and leaves 10.4 mV (1.65%) to the bumps and the chip's grid down
-to the M9 straps. Because the IR run held every strap at the supply along its
-whole length, that share has to cover the straps too. The drop at SS has not
-been run. Four instances draw about 1.21 W, 0.43 A per instance at 0.7 V.
+grid above the M9 pins has a share of its own. The block's static drop of
+10.50 mV on the worse rail (VSS) is 1.67% of 0.63 V and well inside its share.
+If the chip holds one 3% budget from its bumps to the cells instead, the block
+takes 10.50 of the 18.9 mV and leaves 8.4 mV (1.33%) to the bumps and the
+chip's grid down to the M9 straps. Because the IR run held every strap at the
+supply along its whole length, that share has to cover the straps too. The
+drop at SS has not been run. Four instances draw about 1.22 W, 0.44 A per
+instance at 0.7 V.
 
 Resets
 ------
@@ -405,30 +406,30 @@ Scan
 The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]`` for chain i,
 with ports on the east edge. Each chain stays inside one functional clock tree,
 and the falling-edge capture flops lead the RDCLK chains. Lengths are from
-``build/rrb/scan_chains.txt`` of the release 1.2 clone, written by its scan
+``build/rrb/scan_chains.txt`` of build b5, written by its scan
 stitch and kept by the scan order stage, which regroups each chain by clock
 subtree after the trees; the spare flops are in the chains of their bands.
 
 ========  ========  =======================  ======
 Chains    Domain    Flops a chain            Flops
 ========  ========  =======================  ======
-0 - 22    CK_CORE   994 or 995               22,874
+0 - 22    CK_CORE   1,016 or 1,017           23,373
 23 - 26   RDCLK_A   842 or 844 (82 or 83     3,372
                     falling-edge first)
 27 - 30   RDCLK_B   842 or 844 (the same)    3,372
 31        RING_CLK  151                      151
 ========  ========  =======================  ======
 
-The longest chain takes 995 shift cycles (29,769 flops in all; ``make
-scan_flush`` passes all 32 chains in the release 1.2 clone). In shift, ``scan_mode`` and
+The longest chain takes 1,017 shift cycles (30,268 flops in all; ``make
+scan_flush`` passes all 32 chains on build b5). In shift, ``scan_mode`` and
 ``scan_en`` are both 1 and the four functional clocks are stopped low.
 ``scan_mode`` switches the four clock muxes to ``scan_clk`` and forces the
 reset synchronisers inactive, and ``scan_en`` makes every scan flop take its
 scan input and opens every clock gate. ``scan_mode`` changes only with the
 functional clocks stopped. SCAN_CLK is timed at a 10 ns period, and in shift
 every port has 2,000 ps in and out against the SCAN_CLK mean arrival
-(``constraints/rrb_shift.sdc``). That mean is 532.2 ps at SS, 413.2 ps at TT
-and 349.9 ps at FF from ``scan_clk`` in sign-off's timing tables of the record
+(``constraints/rrb_shift.sdc``). That mean is 538.8 ps at SS, 419.6 ps at TT
+and 355.7 ps at FF from ``scan_clk`` in sign-off's timing tables of the record
 run.
 
 Spare cells
@@ -456,7 +457,7 @@ SDFHx1                   2       clock from the band's domain, D and SI on
 =======================  ======  ==========================================
 
 In all there are 1,184 cells (160.76 um2) named ``spare_gNN_KIND_I``. The
-148 spare flops count in the clock trees and the chains (29,767 scan flops).
+148 spare flops count in the clock trees and the chains (30,268 scan flops).
 A change reconnects a spare's inputs from the tie net to the signals it needs
 and takes its output to the loads; the tie net then keeps the unused inputs
 low. Before such a change is taped out, its routes must be checked against
@@ -467,15 +468,14 @@ of those it met were the A2 pins of spare OAI21x1 cells on their tie nets.
 Hand-off
 --------
 
-The views come from the release 1.2 layout, written by ``make views`` in the
-clean clone of commit 3386f5f after ``make gds`` and ``make lane_report``, into
-``build/views``. Both own checks of the views passed on them
-(``runs/views-check-ninth.txt``): the Liberty abstracts against the block's
-own timing on its SPEF (6 runs, every port and clock within 1.6 ps) and the
-LEF against the final DEF (outline and 2,188 pin shapes). No instance has a
-cell arc from one output to another (``make check_cell_arcs``), so the
-abstracts are written as the writer gives them; release 1.1's correction of
-``host_ready`` is gone with FAx1.
+The views come from build b5, written by ``make views`` after ``make gds``
+and ``make lane_report``, into ``build/views``. Both own checks of the views
+passed on them (``runs/views-check-tenth.txt``): the Liberty abstracts against
+the block's own timing on its SPEF (6 runs, every port and clock within
+1.71 ps) and the LEF against the final DEF (outline and 2,188 pin shapes). No
+instance has a cell arc from one output to another (``make check_cell_arcs``
+on build b5), so the abstracts are written as the writer gives them; release
+1.1's correction of ``host_ready`` is gone with FAx1.
 
 =======================  ====================================================
 File                     Contents
@@ -504,17 +504,17 @@ File                     Contents
 ``lane_report.txt``      the per-lane report of ``make lane_report``
 =======================  ====================================================
 
-The release 1.2 layout is not signed off: the run with the release bars
-passed 28 groups and failed ``clocks`` on the port registers' offset from the
-mean at SS (``runs/signoff-release-1.2.txt``). What the chip should know:
+This layout passed a whole sign-off run (``runs/signoff-tenth.txt``). It has
+had no run with the release bars, and is not a release (see the README).
 
-* Hold at FF is +5.96 ps in both modes, which leaves the 5 ps that the
+What the chip should know:
+
+* Hold at FF is +5.11 ps in both modes, which leaves the 5 ps that the
   specification keeps for the chip's own reading of the block's paths.
-* The CK_CORE tree misses the specification's insertion (398.1 ps at SS in
-  the late arrivals, limit 380) and skew (101.7 ps spread, limit 60), and
-  three port registers lie up to 34.5 ps from the mean at SS, against
-  sign-off's 33.3 ps (see Clocks); the port budgets count from the mean, so
-  those registers' paths have up to 1.2 ps less than the budget assumes.
+* The CK_CORE tree misses the specification's insertion (384.6 ps at SS in
+  the late arrivals, limit 380) and skew (64.7 ps spread at SS, limit 60).
+  The port budgets count from the mean, and the port registers' offsets from
+  it are what sign-off checks (see Clocks).
 * No instance has a cell arc from one output to another, so sign-off's timer,
   the flow's and the abstracts time the same paths.
 * The TT clock figures come from sign-off's timing tables (midway between
