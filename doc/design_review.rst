@@ -413,3 +413,56 @@ sign-off, DRC by rule), with the run that covers each
        case misses OAI21x1 A2); ``make check_v0_stubs`` on the final layout
        (0); sign-off ``--only drc`` 3 of 3 on trial n8, whose ECO treated 39
        stubs (34 spare OAI21x1 A2, 2 OR2x2 B, 2 XOR2x2 B, 1 AO21x1 A1).
+
+RTL repairs
+-----------
+
+Rows of the review of the RTL repairs of commit 40e7f3e, worked by hand
+through the new RTL and with a randomized testbench outside the repository
+(about 700 runs at 8 and 4 decoder slices, with aborts, scrub writes and
+long ``sch_cmd_ready`` stalls; none failed). It found no fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The specification said that the ready queue takes two pushes at one
+       edge and that a marked entry is pushed in the cycle of its pick. A
+       release shares the write and push port with the returns of its
+       subchannel, so it waits for a cycle without a return, two cycles after
+       its pick.
+     - low
+     - The specification (Retry tracker) states the port, the two registers
+       and the stall.
+     - ``+test=release_walk`` (line interval 3.748 cycles behind a head)
+   * - L2
+     - The specification said that no scrub command is loaded while any
+       reissue flag is set, and that a reissue is taken whenever the
+       ``sch_cmd`` register is free. Flags of an aborting subchannel hold
+       nothing back, and with the registered take reissues leave at most one
+       every four cycles.
+     - low
+     - The specification states both.
+     - ``+test=cmd_order``
+   * - L3
+     - The interface said that a reissue waits "from the moment its head needs
+       it", with no cycle.
+     - low
+     - The interface gives the cycle after the line has become a head or its
+       retry has returned uncorrectable.
+     - ``+test=cmd_order``
+   * - L4
+     - The specification described an entry by a tail flag and the index of
+       the next entry, and said that a return never links behind an entry
+       that leaves in the same cycle. The tracker keeps the predecessor's
+       index, and such a return links and is marked a cycle after the free.
+     - low
+     - The specification (Retry tracker) describes the predecessor pointer
+       and the late mark.
+     - the review's randomized runs, which check same-line order per key

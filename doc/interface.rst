@@ -260,7 +260,8 @@ scrub done (3)    end scrub ``tag`` with no write
 
 At each load the register takes, of all commands waiting at that edge, a
 reissue first, then a scrub write or scrub done, then a scrub read. A reissue
-waits from the moment its head needs it. Among reissues the order is free. The
+waits from the cycle after its line has become a head, or after its retry has
+returned uncorrectable. Among reissues the order is free. The
 scheduler must follow these rules:
 
 * ``sch_cmd_ready`` never waits for a read to complete. Before it issues a

@@ -151,8 +151,8 @@ Retry tracker
 
 An entry holds the key (subchannel and 34-bit address), the tag, the staging
 slot, the line status, the reissue count and its place in the chain of its key:
-a head flag, a tail flag and the index of the next entry. Each entry is either a
-head or a held return. A head waits either for its reissue to be sent or for its
+a head flag, flags for a predecessor and a successor, and the index of the
+predecessor. Each entry is either a head or a held return. A head waits either for its reissue to be sent or for its
 retry return, and leaves when it is completed. A held return is marked for
 release when its predecessor leaves.
 
@@ -163,34 +163,42 @@ table. The actions are those of the Maoming-RRB interface, section Retries and
 same-line order, and are made as follows.
 
 * A demand return compares its key with every live entry. The entry that matches
-  and has its tail flag set is the one it links behind. A match counts only if
-  that entry is still live after this cycle's release (see below), so a return
-  never links behind an entry that leaves in the same cycle.
+  and has no successor is the one it links behind. An entry that leaves in the
+  same cycle still counts, and its new successor is then marked for release in
+  the next cycle.
 * A retry return completes the head with the same key and tag that waits for
   its retry return. Matching on the tag as well keeps a late retry of an aborted
   head from completing a newer head of the same line.
 * A completed head is pushed into the ready queue by the return that completes
   it, and its entry is freed.
-* Each cycle one entry per subchannel that is marked for release is pushed and
-  freed, the lowest marked entry first.
-* When an entry leaves, its successor is passed on. A clean or corrected
-  successor is marked for release in the cycle in which its predecessor is
-  picked to leave, so a chain leaves one entry a cycle. An uncorrectable
-  successor becomes the head of the chain, a reissue is requested for it, and
-  the entries behind it stay held.
+* Each cycle each subchannel picks its lowest entry that is marked for
+  release. The pick passes a pick register and the subchannel's action
+  register, and the action pushes and frees the entry in the next cycle
+  without a return of that subchannel, because a return uses the same write
+  and push port. With no return the picks therefore leave one a cycle, two
+  cycles after they are made.
+* When an entry is picked to leave, its successor is marked for release in
+  the same cycle, so a chain leaves one entry a cycle. The successor of a
+  completed head, and a line linked behind an entry already picked, are marked
+  in the cycle after their predecessor is freed. An uncorrectable successor
+  becomes the head of the chain when it is picked, a reissue is requested for
+  it, and the entries behind it stay held.
 
-The ready queue of a subchannel therefore takes up to two pushes at one edge:
-the released entry first and then the current return. Both are decided in the
-same cycle and pushed two edges later, when the slot's macro write has
-finished. A subchannel's picks pass a pick register and its action register in
+A subchannel's ready queue takes one push a cycle, from the return or else
+from the action register. The picks of a subchannel pass its registers in
 order, so a held line is always pushed after its predecessor, and after every
 earlier return of its key.
 
-Pending reissues are one flag per entry. The scheduler port takes one of them
-whenever the ``sch_cmd`` register is free, before any scrub completion or
-scrub read, and while any flag is set it loads no scrub command. The reissue
-count in the entry and in the staging status is the number of reissues loaded
-into the ``sch_cmd`` register.
+Pending reissues are one flag per entry, set in the cycle after the head's
+uncorrectable return or pick. The lowest flag of a subchannel that is not
+aborting moves into the reissue register, whose fields are copied a cycle
+later, and the reissue is offered from the cycle after that. The scheduler
+port loads it into the ``sch_cmd`` register before any scrub completion or
+scrub read, and loads no scrub command while a flag of a subchannel that is
+not aborting is set or the reissue register is full. The register empties at
+the registered take, so reissues leave at most one every four cycles. The
+reissue count in the entry and in the staging status is the number of
+reissues loaded into the ``sch_cmd`` register.
 
 Staging
 ~~~~~~~
