@@ -135,3 +135,15 @@ No run with the release bars was made. Sign-off binds the mutants to the
 locked testbench alone at a release, and on this RTL that testbench catches
 25 of 30 in the first draw (the bar is 26), so such a run would fail
 ``mutants``; the starting utilisation is also open.
+
+Review of the repairs
+---------------------
+
+A review of the new RTL, by hand and with a randomized testbench outside the
+repository (about 700 runs), found no RTL fault and four statements of the
+documents that differed from the RTL, now corrected (design review rows L1 to
+L4). It also found that reissues now leave ``sch_cmd`` at most one every four
+cycles, since the tracker's reissue register empties at the registered take;
+by its reading of the earlier RTL (not simulated) the spacing was three. The
+requirements set no reissue rate, and the tracker could drop its register at
+the load instead; that change was not made in this layout.
