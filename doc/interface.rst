@@ -298,7 +298,8 @@ Bit    Host status
 1      corrected: one device was corrected (the final read's)
 2      exhausted: the read failed again after two reissues
 3      framing error on the burst
-4      abort: the subchannel was reset or recovered before the burst came
+4      abort: the subchannel was reset or recovered before the burst reached
+       the tracker
 5      subchannel (0 A, 1 B)
 7:6    number of reissues, 0 to 2
 =====  ===================================================================
@@ -353,8 +354,12 @@ Subchannel abort
 ----------------
 
 A subchannel is aborted by a reset of its RDCLK domain, or by a burst marked
-with a framing error that pairs with a command. From the cycle after that burst
-has paired, no later burst of the subchannel pairs. Then, for that subchannel:
+with a framing error that pairs with a command. A reset of the RDCLK domain
+ends with poison and the abort bit every read of the subchannel whose burst has
+not reached the tracker when the abort starts, including a burst whose last
+beat reached the pins up to about one RDCLK cycle before the reset fell. From
+the cycle after a marked burst has paired, no later burst of the subchannel
+pairs. Then, for that subchannel:
 
 1. ``sch_a_rd_ready`` and ``sch_a_rt_ready`` fall and stay low.
 2. Every queued command is answered in queue order, through the tracker like a

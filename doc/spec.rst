@@ -163,9 +163,8 @@ table. The actions are those of the Maoming-RRB interface, section Retries and
 same-line order, and are made as follows.
 
 * A demand return compares its key with every live entry. The entry that matches
-  and has no successor is the one it links behind. An entry that leaves in the
-  same cycle still counts, and its new successor is then marked for release in
-  the next cycle.
+  and has no successor is the one it links behind, even one that leaves in the
+  same cycle (see Protocol models).
 * A retry return completes the head with the same key and tag that waits for
   its retry return. Matching on the tag as well keeps a late retry of an aborted
   head from completing a newer head of the same line.
@@ -425,8 +424,11 @@ the cycle after a burst marked with a framing error has paired with a command
 in cycle 0. That burst is answered like any other. From that cycle on the
 command queue pairs no burst, so every later burst of the subchannel is dropped
 and counted. The abort state itself is entered when the marked burst reaches
-the tracker, and bursts already past cycle 0 finish normally. Then both
-readies fall and the subchannel is swept:
+the tracker, and bursts already past cycle 0 finish normally. At an abort by
+``front_rst`` the abort state is entered at once: a burst that has paired but
+not reached cycle 3 gets the abort answer there, and bursts still in the lane
+FIFOs are lost and their commands swept. Then both readies fall and the
+subchannel is swept:
 
 1. The queued commands are fed into the pipeline in queue order, one in each
    cycle in which the decoder could take a line, each as a return with the
@@ -719,14 +721,16 @@ earlier read of its line, that the host never reads a slot before its final
 write, that each line has at most one head and one tail, and that every read
 is eventually answered.
 
-The models forced two rules on the design:
+Two rules of the design answer cases that the models reach:
 
-* A return never links behind an entry that the release walk frees in the same
-  cycle. Without this exclusion the return is linked behind a leaving entry and
-  is never answered, which is R6 within one cycle. Bench case: demand T2 of line
-  Y fails and T1 of Y is held behind it. T2's retry return is clean, and demand
-  T0 of Y acts in cycle 3 exactly in the cycle that the walk frees T1. The host
-  must get T2, T1 and T0 in that order.
+* A return may link behind an entry that leaves in the same cycle; its
+  successor is then marked for release in the next cycle, so it is never left
+  held (R6 within one cycle). The pipeline model still checks the older rule,
+  in which such a return links behind no leaving entry; the order at the host
+  is the same. Bench case: demand T2 of line Y fails and T1 of Y is held behind
+  it. T2's retry return is clean, and demand T0 of Y acts in cycle 3 exactly in
+  the cycle that the walk frees T1. The host must get T2, T1 and T0 in that
+  order.
 * A head whose reissue is still in the ``sch_cmd`` register is not ended by an
   abort until the scheduler has taken that reissue, and the scheduler drops a
   retry that it has not yet pushed once the tag is reported done. Without these,
