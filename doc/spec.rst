@@ -694,7 +694,7 @@ Model              Size                                    States       Time
 ``messages.m``     one subchannel, two lines, two demand   256,246      3 s
                    tags, one scrub id, one host write
                    to line X, one abort
-``pipeline.m``     one subchannel, two lines, three tags,  5,667,285    2 min
+``pipeline.m``     one subchannel, two lines, three tags,  5,676,789    2 min
                    three tracker entries, one host write
                    to line X
 =================  ======================================  ===========  ========
@@ -725,12 +725,10 @@ Two rules of the design answer cases that the models reach:
 
 * A return may link behind an entry that leaves in the same cycle; its
   successor is then marked for release in the next cycle, so it is never left
-  held (R6 within one cycle). The pipeline model still checks the older rule,
-  in which such a return links behind no leaving entry; the order at the host
-  is the same. Bench case: demand T2 of line Y fails and T1 of Y is held behind
-  it. T2's retry return is clean, and demand T0 of Y acts in cycle 3 exactly in
-  the cycle that the walk frees T1. The host must get T2, T1 and T0 in that
-  order.
+  held (R6 within one cycle). Bench case: demand T2 of line Y fails and T1 of
+  Y is held behind it. T2's retry return is clean, and demand T0 of Y acts in
+  cycle 3 exactly in the cycle that the walk frees T1. The host must get T2,
+  T1 and T0 in that order.
 * A head whose reissue is still in the ``sch_cmd`` register is not ended by an
   abort until the scheduler has taken that reissue, and the scheduler drops a
   retry that it has not yet pushed once the tag is reported done. Without these,
@@ -755,4 +753,6 @@ The models leave out:
   between two edges, which allows more orders than the ports do.
 * the abort in the pipeline model, and the release walk in the message model,
   which releases a whole chain in one step.
+* the one-cycle delay of the successor mark after a retry return completes a
+  head: the pipeline model marks that successor in the same cycle.
 * counters, the ring and the error counts.

@@ -98,6 +98,11 @@ type
     addr: addr_t;
   end;
 
+  mark_t: record
+    valid: boolean;
+    entry: entry_t;
+  end;
+
   host_write_t: enum { W_NONE, W_WAITING, W_DONE };
   entries_t: array [entry_t] of tracker_entry_t;
   count_t: 0..ENTRIES+QUEUE_DEPTH+4;
@@ -107,6 +112,7 @@ var
   queue_count: qcount_t;
   stages: array [stage_t] of line_t;
   entries: entries_t;
+  prev_freed: mark_t;
   delayed: delayed_t;
   slots: array [tag_t] of slot_t;
   ready: array [0..TAGS-1] of push_t;
@@ -201,20 +207,23 @@ begin
 end;
 
 -- successor of a released entry: released next, or the new head
+procedure release(var next_entries: entries_t; s: entry_t);
+begin
+  if entries[s].status = S_UNC then
+    next_entries[s].head := true;
+    next_entries[s].pending := true;
+    next_entries[s].sent := false;
+    next_entries[s].retries := 0;
+    next_entries[s].marked := false;
+  else
+    next_entries[s].marked := true;
+  end;
+end;
+
 procedure pass_on(var next_entries: entries_t; e: entry_t);
-var s: entry_t;
 begin
   if !entries[e].tail then
-    s := entries[e].next;
-    if entries[s].status = S_UNC then
-      next_entries[s].head := true;
-      next_entries[s].pending := true;
-      next_entries[s].sent := false;
-      next_entries[s].retries := 0;
-      next_entries[s].marked := false;
-    else
-      next_entries[s].marked := true;
-    end;
+    release(next_entries, entries[e].next);
   end;
 end;
 
@@ -230,6 +239,8 @@ begin
   for e: entry_t do
     clear_entry(entries[e]);
   end;
+  prev_freed.valid := false;
+  undefine prev_freed.entry;
   clear_push(delayed.walk);
   clear_push(delayed.current);
   clear_write(delayed.write);
@@ -281,6 +292,13 @@ ruleset arrival: arrival_t do
     clear_push(decided.current);
     clear_write(decided.write);
 
+    -- entry linked behind one that left in the last cycle
+    if prev_freed.valid then
+      release(next_entries, prev_freed.entry);
+      prev_freed.valid := false;
+      undefine prev_freed.entry;
+    end;
+
     -- release walk, lowest marked entry
     walk_found := false;
     for e: entry_t do
@@ -318,8 +336,7 @@ ruleset arrival: arrival_t do
         tail_found := false;
         for e: entry_t do
           if entries[e].valid then
-            if entries[e].addr = line.addr & entries[e].tail &
-               !(walk_found & e = walk_entry) then
+            if entries[e].addr = line.addr & entries[e].tail then
               tail_found := true;
               tail_entry := e;
             end;
@@ -340,8 +357,13 @@ ruleset arrival: arrival_t do
             next_entries[free_entry].pending := false;
             next_entries[free_entry].sent := false;
             undefine next_entries[free_entry].retries;
-            next_entries[tail_entry].tail := false;
-            next_entries[tail_entry].next := free_entry;
+            if walk_found & tail_entry = walk_entry then
+              prev_freed.valid := true;
+              prev_freed.entry := free_entry;
+            else
+              next_entries[tail_entry].tail := false;
+              next_entries[tail_entry].next := free_entry;
+            end;
           else
             next_entries[free_entry].head := true;
             next_entries[free_entry].pending := true;
