@@ -130,7 +130,7 @@ CHECK_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) RRB_BUILD=$(RRB) openroad -exit
 
 .PHONY: clock_report lane_report slvt_share clock_paths
 clock_report: $(RRB)/13_final.odb
-	REPORT=clocks $(CHECK_SESSION) scripts/clock_report.tcl
+	REPORT=clocks PENDING=signoff/pending $(CHECK_SESSION) scripts/clock_report.tcl
 # CK_CORE clock path to the latest and the earliest register, stage by stage (a report, not a check)
 clock_paths: $(RRB)/13_final.odb
 	$(CHECK_SESSION) scripts/clock_paths.tcl

@@ -90,6 +90,22 @@ proc worst_slack {pins delay corner {from {}}} {
     return $slack
 }
 
+# Rows of the pending list under clock_report/CLOCK_CORNER: such a miss is printed as listed and does not
+# fail the run, and a listed clock that meets its limits fails it, so that the row is removed.
+set listed {}
+if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
+    set channel [open $::env(PENDING)]
+    foreach row [split [read $channel] "\n"] {
+        set key [lindex [split [string trim $row]] 0]
+        if {![string match clock_report/* $key]} continue
+        if {[string trim [string range [string trim $row] [string length $key] end]] eq ""} {
+            error "$::env(PENDING): row $key gives no figure and reason"
+        }
+        lappend listed $key
+    }
+    close $channel
+}
+
 set failures 0
 set lines {}
 proc judge {value limit} {
@@ -109,8 +125,19 @@ if {$report_kind eq "clocks"} {
         foreach corner {slow fast} {
             set figures [arrival_figures $pins $clock $corner]
             set skew_limit [expr {$clock eq "CK_CORE" ? $core_skew_limit : $subchannel_skew_limit}]
-            set result [expr {[judge [dict get $figures insertion] $insertion_limit] eq "ok"
-                              && [judge [dict get $figures spread] $skew_limit] eq "ok" ? "ok" : "MISS"}]
+            set met [expr {[dict get $figures insertion] <= $insertion_limit && [dict get $figures spread] <= $skew_limit}]
+            set key clock_report/${clock}_$corner
+            if {$met && $key in $listed} {
+                set result "FAIL (meets its limits, but $key is listed as pending)"
+                incr failures
+            } elseif {$met} {
+                set result ok
+            } elseif {$key in $listed} {
+                set result "MISS (listed as pending under $key)"
+            } else {
+                set result MISS
+                incr failures
+            }
             lappend lines [format "%-8s %-6s %7d %10.1f %8.1f %8.1f %6s" $clock $corner [dict get $figures count] \
                 [dict get $figures insertion] [dict get $figures spread] [dict get $figures mean] $result]
         }
