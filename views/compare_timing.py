@@ -57,13 +57,6 @@ def held_ports(sdc):
     return held
 
 
-def inputs_false_for_hold(sdc):
-    """Whether the SDC makes hold false from the data inputs (shift mode: the inputs into D pins)."""
-    with open(sdc) as handle:
-        return any(re.match(r"\s*set_false_path\s+-hold\s+-from\s+\[(delete_from_list\s+)?\[?all_inputs\]", line)
-                   for line in handle)
-
-
 def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
@@ -72,13 +65,7 @@ def compare(mode, corner, block_path, abstract_path, sdc):
     block, block_insertion, clock_ports = read_table(block_path)
     abstract, abstract_insertion, _ = read_table(abstract_path)
     held = held_ports(sdc)
-    inputs_false = inputs_false_for_hold(sdc)
     failures = []
-    # Where the block's constraints make hold false from the inputs, the abstract, which carries no exception,
-    # still asks for that hold: an input's hold in the abstract may then be the more pessimistic (less slack, or
-    # a finite slack where the block has none), and the chip meets it as given. It is never let be the more
-    # optimistic.
-    kept_hold = []
     groups = {}
     worst = {}
 
@@ -100,10 +87,6 @@ def compare(mode, corner, block_path, abstract_path, sdc):
         for index, (ours, theirs) in enumerate(zip(block_slacks, abstract_slacks)):
             check = CHECKS[direction][index]
             if math.isinf(ours) and math.isinf(theirs):
-                continue
-            if inputs_false and check == "hold" and (math.isinf(ours) and not math.isinf(theirs)
-                                                      or not math.isinf(theirs) and theirs < ours - PORT_LIMIT_PS):
-                kept_hold.append(port)
                 continue
             if math.isinf(ours) != math.isinf(theirs):
                 failures.append(f"{port} {check}: slack {ours} in the block, {theirs} in the abstract")
@@ -133,10 +116,6 @@ def compare(mode, corner, block_path, abstract_path, sdc):
     lines.append("(difference in ps, abstract less block, with the block's slack)")
     if held:
         lines.append("held by case analysis: " + " ".join(sorted(held & set(block))))
-    if kept_hold:
-        kept_groups = sorted({group_of(port) for port in kept_hold})
-        lines.append(f"hold from the inputs, false in the block and kept by the abstract (the abstract the more "
-                     f"pessimistic): {len(kept_hold)} ports ({' '.join(kept_groups)})")
 
     lines.append(f"{'insertion':<16} {'edge':<5} {'block early':>11} {'late':>8} {'abstract':>9} {'late':>8}  result")
     for key, (early, late) in sorted(block_insertion.items()):
