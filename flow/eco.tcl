@@ -4,7 +4,7 @@
 # detailed routes were extracted.
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/12_eco_clock.odb
+read_db $build_dir/12_detail_route.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_thread_count 8

@@ -101,13 +101,9 @@ $(RRB)/11_shift_hold.odb: $(RRB)/11_global_route.odb flow/shift_hold.tcl $(LAYOU
 $(RRB)/12_detail_route.odb: $(RRB)/11_shift_hold.odb flow/detail_route.tcl $(LAYOUT_SETTINGS)
 	$(call run_stage,12_detail_route,$(LAYOUT) flow/detail_route.tcl)
 
-# The west branch of the CK_CORE tree onto the trunk's first stage, before the timing ECOs repair around it
-$(RRB)/12_eco_clock.odb: $(RRB)/12_detail_route.odb flow/eco_clock.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
-	$(call run_stage,12_eco_clock,$(LAYOUT) flow/eco_clock.tcl)
-
 # The functional ECO first, then shift-mode hold, which setup repair in the functional ECO had undone on
 # one scheduler input (runs/routed-sixth.rst)
-$(RRB)/12_eco.odb: $(RRB)/12_eco_clock.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(RRB)/12_eco.odb: $(RRB)/12_detail_route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_stage,12_eco,$(LAYOUT) flow/eco.tcl)
 
 $(RRB)/12_eco_shift.odb: $(RRB)/12_eco.odb flow/eco_shift.tcl $(LAYOUT_SETTINGS) $(SHIFT_SDC) $(FUNC_SDC)

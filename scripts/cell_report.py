@@ -56,7 +56,7 @@ CLOCK_GATE = re.compile(r"ICG")
 BUFFER_OR_INVERTER = re.compile(r"(BUF|INV|CKINV|HB\d)")
 NAMED = [
     ("spare", re.compile(r"spare_")),
-    ("clock_tree", re.compile(r"(clkbuf_|ck_core_macro|ck_core_trunk|ck_core_west|scan_clk_)")),
+    ("clock_tree", re.compile(r"(clkbuf_|ck_core_macro|ck_core_trunk|scan_clk_)")),
     ("hold", re.compile(r"hold\d+$")),
     ("rebuffer", re.compile(r"(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|gate_sizer)\d+$")),
     ("remap", re.compile(r"remap\d+$")),
