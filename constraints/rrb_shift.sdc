@@ -58,9 +58,3 @@ set crossing_sources [get_cells {u_front_?.g_lane*.u_lane.g_entry*.stored* u_fro
                                  u_ring_node.read_data* u_ring_node.request* u_ring_node.acknowledge*
                                  u_ring_node.overrun_*}]
 set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [all_registers] -filter {lib_pin_name == D}]
-
-# Data inputs into D pins are false in shift for the same reason, with the same proof. Their hold had put
-# three hold buffers (58 ps at SS) on host_ready ahead of the host head gates' enables, the block's
-# tightest functional path. Hold from the inputs into the clock gates' enables, the SI pins and the macros
-# stays.
-set_false_path -hold -from $timed_inputs -to [get_pins -of_objects [all_registers] -filter {lib_pin_name == D}]

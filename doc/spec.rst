@@ -135,8 +135,8 @@ needs a free, unreserved staging slot and room in the tracker budget:
   high at the edge, because both subchannels can push at the same edge.
 
 The scheduler's valid, kind, tag and address arrive late in the cycle (333 ps
-input delay), so each goes straight into an edge register in the command
-queue with no logic in front.
+input delay), and in shift mode their paths need hold delay, so each goes
+straight into an edge register in the command queue with no logic in front.
 Copies of the two readies are registered beside them, and the push is
 qualified after these registers. It is therefore known in the same cycle as a
 registered push would be, and the demand count in staging and in the tracker
@@ -668,10 +668,7 @@ RING_CLK    200     1       about 200
 ==========  ======  ======  ==============
 
 The falling-edge capture flops come first in their chains, so each shift moves
-through them half a cycle before the rising-edge flops that follow. With
-``scan_en`` high no scan flop samples D (``make shift_d_proof``), so shift-mode
-hold into D pins is false from the functional crossings and from the data
-inputs. Hold into SI pins, clock-gate enables and macro pins is kept. No chain
+through them half a cycle before the rising-edge flops that follow. No chain
 ends on the first stage of a synchroniser, because its output would then leave
 the block on ``scan_out`` in functional mode, where it can be metastable.
 
