@@ -34,6 +34,9 @@ routed-ninth (n8, release    GDS        +14.3     0         +5.96 FF     0      
 1.2 layout)                                                 both modes
 routed-tenth (b5, commit     GDS        +0.5      0         +5.11 FF     0             0    69%
 40e7f3e, RTL repairs)                                       both modes
+routed-eleventh (c1, flow    GDS        +17.9     0         +5.97 FF     0             0    69%
+of commit a6c686e,                                          both modes
+reverted)
 ===========================  =========  ========  ========  ===========  ============  ===  =====
 
 The late-select readies row is the placed stage of routed-second; its worst
@@ -53,8 +56,9 @@ and ``views-check-fifth.txt``; for the sixth pass ``routed-sixth.rst`` with
 ``signoff-sixth.txt`` (sign-off checks by group, not a whole run) and
 ``clock-report-sixth.txt``; for the seventh pass ``routed-seventh.rst`` (the
 DRC ECO) and ``views-seventh.rst`` (the abstract writer's missed paths), with
-the whole run's excerpt ``signoff-seventh.txt`` and the release-bar run's ``signoff-release-1.1.txt``. ``signoff.csv`` holds the figures of the last
-whole run made with ``--record``. The fifth pass's trials (expA to expG) are
+the whole run's excerpt ``signoff-seventh.txt`` and the release-bar run's ``signoff-release-1.1.txt``. ``signoff.csv`` holds the figures of the
+record run on the layout that the flow builds (build b5 of the tenth pass;
+the eleventh pass's run on c1 was put back). The fifth pass's trials (expA to expG) are
 in its record, not in this table. The eighth pass (``routed-eighth.rst``)
 lists its trial builds c1 to k3 in its record; its row is k3, the layout of
 commit 008a420 (picture ``layout-eighth-k3.png``), with sign-off's slack (``--only slack``) and DRC (``--only
@@ -65,4 +69,12 @@ release 1.2, with sign-off's slack, DRC and the flow's utilisation. The tenth pa
 b5, with the whole run's slack and DRC (excerpt ``signoff-tenth.txt``) and
 the reports ``cell-report-tenth-b5.txt``, ``clock-report-tenth.txt``,
 ``lane-report-tenth.txt``, ``views-check-tenth.txt`` and the picture
-``layout-tenth-b5.png``.
+``layout-tenth-b5.png``. The eleventh pass (``routed-eleventh.rst``) balanced
+the CK_CORE tree's west branch by a routed ECO and made shift-mode hold from
+the inputs into D pins false; its row is c1, with the whole run's slack and
+DRC (excerpt ``signoff-eleventh.txt``: SIGNOFF FAIL on ``constrained`` and
+``clocks``, so both changes were reverted and b5 stays the layout), the reports
+``cell-report-eleventh-c1.txt``, ``clock-report-eleventh.txt``,
+``lane-report-eleventh.txt``, ``views-check-eleventh.txt`` and the picture
+``layout-eleventh-c1.png``. Its three trials of the feed on b5's routes are
+in its record, not in this table.
