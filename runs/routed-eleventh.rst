@@ -154,8 +154,31 @@ the updated pipeline model. The next attempt is one layout with:
   their shift hold into the clock gates' enables, so no port loses its hold;
   the views' timing check must then allow those two inputs' more pessimistic
   abstract hold in ``shift``, as commit 5ea498c did for all inputs;
-* the west feed of this pass;
+* the west feed of this pass, with its delay picked in the stage from the
+  branches' routed arrivals (trial c2 below);
 * the leaf's slew mended, by a larger leaf driver or its route kept short,
   as part of the clock ECO.
 
-The three trials on b5's routes and c1 ran no further than recorded here.
+Trial c2
+--------
+
+After the revert, a snapshot of the sources ran the first two points from
+b5's tree on: the shift exception from ``host_ready`` and ``sch_cmd_ready``
+alone, and the west feed of c1 unchanged. Sign-off ran ``--only
+slack,clocks,constrained`` from the snapshot, and ``make clock_report``'s
+script ran on its layout.
+
+* The shift-hold stage inserted 1,270 hold buffers (b5 1,279, c1 728); the
+  leaf net of c1's slew miss routed 101.2 um long (b5 95.7, c1 123.9).
+* The functional ECO ended at +8.61 ps of setup and +5.64 ps of hold, and
+  sign-off's slack passed 36 of 36: setup +7.9 ps at SS
+  (``u_cmd_queue_a.in_addr[28]``), hold +5.70 ps at FF in both modes.
+* CK_CORE missed: 380.9 ps insertion and 76.6 ps spread at SS in the late
+  arrivals (FF 263.1 / 53.6 ps), and 76.6 ps of spread in sign-off's tables.
+  The same chain of three buffers that put c1's west branch inside the east
+  branches' range does not do so on c2's routes, so the feed's delay has to
+  follow the routed arrivals of the branches, not be fixed in the script.
+
+The three trials on b5's routes, c1 and c2 ran no further than recorded
+here; ``clocks`` and ``constrained`` of c2 had not finished when this record
+was written.
